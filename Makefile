@@ -2,8 +2,9 @@ LEVEL ?= psu_slice
 SETTINGS ?= flow/settings/$(LEVEL).mk
 BUILD ?= build/$(LEVEL)
 
-# Runs repeat exactly only at a fixed thread count, so it is not a setting.
-THREADS := 4
+# Runs repeat exactly only at a fixed thread count: each level pins its own
+# in its settings, and the stamps of the stages that use threads hash it.
+THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -59,9 +60,9 @@ values = $(foreach name,$(1),$(name)=$(subst $(eval) ,:,$(strip $($(name)))))
 
 SYNTH_VARS := TOP SYNTH_VT SYNTH_KEEP SYNTH_BLACKBOXES SYNTH_DELAY_PS DONT_USE RTL_DEFINES RTL_INCLUDES MACROS SYNTH_MACROS
 OUTLINE_VARS := TOP VT_TAGS MACROS CORE_UTILIZATION ASPECT_RATIO DIE_WIDTH DIE_HEIGHT CORE_MARGIN \
-  MACRO_ARRANGEMENT MACRO_CHANNEL MACRO_HALO TOP_WEST TOP_EAST TOP_SPINE TOP_CHANNEL TOP_ATTR_STRIP
+  MACRO_ARRANGEMENT MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO TOP_WEST TOP_EAST TOP_SPINE TOP_CHANNEL TOP_ATTR_STRIP
 FLOORPLAN_VARS := PIN_TABLE MACRO_HALO MACRO_ORIENTS PDN_SCRIPT
-PLACE_VARS := SDC PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX DONT_USE
+PLACE_VARS := THREADS SDC PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX DONT_USE
 REPAIR_VARS := SETUP_MARGIN REPAIR_TNS SLVT_MAX_PCT
 
 $(BUILD)/reports $(BUILD)/logs $(KIT):
@@ -185,3 +186,6 @@ FORCE:
 
 # clock tree, routing and finishing
 -include flow/backend.mk
+
+# own layout checks of a finished level
+-include flow/checks.mk

@@ -132,6 +132,113 @@ files are given by their absolute paths, because the technology file names them 
 DEF's folder, and a DEF streamed from another folder would lose its vias. The SRAM macros have no
 layout in the kit and stay empty cells.
 
+Layout checks
+-------------
+
+``scripts/check_layout.py`` holds a finished level to the layout targets of the specification that
+the sign-off command does not judge. It reads the level's database in an OpenROAD Python session,
+with the level's settings and its committed pin table, and prints one line a check with the measured
+figure and the limit. It exits with 1 when a check fails or cannot be measured, which includes a
+missing database, setting, floorplan property or pin table, and a table line that it cannot read.
+
+.. code-block:: sh
+
+   make checks LEVEL=psu_top
+   make checks LEVEL=psu_slice CHECK_STAGE=3_place
+   make checks LEVEL=psu_top CHECK_PINS=runs/pins/psu_top.tsv
+
+The target reads ``BUILD/6_final.odb`` unless ``CHECK_STAGE`` names another stage, and writes the
+results as a table to ``BUILD/reports/checks.txt`` and the measured pin order to ``CHECK_PINS``
+(``BUILD/reports/pin_order.tsv`` by default). The rules are in ``flow/checks.mk``.
+
+============= ================================================= ==================================
+Check         Measured                                          Fails when
+============= ================================================= ==================================
+slvt          instances of ``*_ASAP7_75t_SL`` among the         above ``SLVT_MAX_PCT`` (25%)
+              standard cells, with taps, fill and decap cells
+              left out
+utilization   standard cells and taps, plus macros or           above ``UTILIZATION_MAX`` (75% in
+              partitions, over the core area, with the          the partitions, 90% at the top),
+              starting utilization of the floorplan beside it   or the starting area is not
+                                                                recorded
+channels      at the top, the free distance from every side of  a plain channel is wider than
+              every partition to the nearest partition, the     12 um
+              spine or the core edge
+spine         at the top, from the highest north edge of the    below ``TOP_SPINE`` (40 um), or
+              south row to the lowest south edge of the north   42.16 um or more
+              row
+aspect        die width over height, with the die's size and    more than 5% from 1 /
+              area                                              ``ASPECT_RATIO`` in a partition
+                                                                (1.667 slice, 1.000 cache) or
+                                                                from 2.0 at the top
+pins          edge, layer and centre of every signal pin        a pin is on another edge or layer
+                                                                than its table row, is missing on
+                                                                either side, or lies out of the
+                                                                order of the table's positions
+============= ================================================= ==================================
+
+The settings can only tighten the limits of the specification, so a ``SLVT_MAX_PCT`` above 25 is
+read as 25 and the channel limit is fixed at 12 um. The regions of the top's own logic are not plain
+channels. These are the west and east regions between the outer partitions and the core edge, the
+attribute strip above ``u_cache``, and the south centre, the gap between ``u_slice2`` and
+``u_slice3`` that lies under the cache partition. Their widths are printed and not judged. The spine
+is planned at 40 um and block corners step up by 2.16 um, so it must come out below 42.16 um. The
+specification asks for a die about twice as wide as it is tall, and 5% is taken as "about". A
+partition outline follows its setting within the rounding of its core to sites and rows (1.651
+against 1.667 in the slice).
+
+Checks that make no sense for a level print N/A and do not fail it, which is the case for the
+channel and spine checks in a partition (no ``SYNTH_BLACKBOXES``). A level that names partitions and
+has no instance of them fails.
+
+Each position in a pin table is counted from the anchor of its group, so the expected position of a
+pin depends on the die. Pins of one edge are ordered by their expected positions, and their measured
+centres must rise in that order. The measured table has the format of the committed tables, with
+every pin anchored at the west or south end of its edge and listed in order along the edge, after a
+first line that names the script and the database that wrote it. Given back with ``--pins``, it
+passes on its own database.
+
+Negative test
+~~~~~~~~~~~~~
+
+``tests/flow/test_check_layout.sh`` (``make check-layout-test``) copies the placed database of every
+level to ``build/checks``, shows that each copy passes, and then spoils copies with short OpenDB
+edits. Every spoiled copy must exit with 1 and fail exactly the one check below. ``SLICE_DB``,
+``CACHE_DB`` and ``TOP_DB`` name other source databases.
+
+================================================= ==================================================
+Spoiled copy                                      Failing line
+================================================= ==================================================
+``psu_slice``, 11,409 cells swapped to SLVT       slvt: 26.00% (11,467 of 44,103 cells), limit 25%
+``psu_slice``, ``view_data[5]`` on the north edge pins: view_data[5] is on the north edge, not
+                                                  south
+``psu_slice``, ``view_data[1:2]`` swapped         pins: view_data[2] lies at 2.268 um, not after
+                                                  view_data[1] at 2.364 um on the south edge
+``psu_top``, ``u_cache`` moved 4.32 um east       channels: widest 16.254 um between u_cache and
+                                                  u_slice0, limit 12 um
+``psu_cache``, die 20% wider                      aspect: width over height 1.199, limit 0.950 to
+                                                  1.050
+``psu_slice``, no ``UTILIZATION_MAX`` setting     utilization: not measured (ValueError:
+                                                  UTILIZATION_MAX is not set)
+================================================= ==================================================
+
+The test ran in 19 seconds on one core with the slice and cache databases that the back end runs
+started from (``build/be_psu_slice``, ``build/be_psu_cache``) and the top's placed database. No level
+has a final database yet, so the checks have run on placed databases only, with these figures.
+
+============================== =============== =============== ===============
+Check                          psu_slice       psu_cache       psu_top
+============================== =============== =============== ===============
+SLVT share of cells            0.13%           0.62%           0.07%
+utilization, placed (starting) 56.1% (53.9%)   54.4% (51.9%)   68.7% (68.1%)
+widest plain channel (um)      N/A             N/A             11.934
+spine (um)                     N/A             N/A             41.040
+die (um)                       185.49 x 112.32 110.86 x 110.97 552.10 x 271.35
+width over height              1.651           0.999           2.035
+signal pins                    1,134           666             1,219
+pins off their edge or order   0               0               0
+============================== =============== =============== ===============
+
 Results
 -------
 

@@ -15,6 +15,14 @@ CTS_INSERTION_PS ?= 265
 CTS_SETUP_MARGIN ?= 20
 CTS_HOLD_MARGIN ?= 5
 
+# partition clock branches of the top
+CTS_BRANCH_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_BRANCH_PAD_BUFFER ?= BUFx4_ASAP7_75t_L
+CTS_BRANCH_STEP ?= 60
+CTS_BRANCH_Y ?= 0
+CTS_BRANCH_TOLERANCE_PS ?= 8
+BLOCK_CLOCK_SUMMARIES ?=
+
 # routing
 GRT_ADJUSTMENT ?= 0.05
 GRT_SETUP_MARGIN ?= 0
@@ -26,16 +34,17 @@ FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 GDS_FILES ?= $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 
-CTS_VARS := SDC DONT_USE REPAIR_TNS SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_SRAM_TAP_LEVELS CTS_INSERTION_PS CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-ROUTE_VARS := GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITERATION
+CTS_VARS := THREADS SDC DONT_USE REPAIR_TNS SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_SRAM_TAP_LEVELS CTS_INSERTION_PS CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+  CTS_BRANCH_BUFFER CTS_BRANCH_PAD_BUFFER CTS_BRANCH_STEP CTS_BRANCH_Y CTS_BRANCH_TOLERANCE_PS
+ROUTE_VARS := THREADS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITERATION
 FINISH_VARS := FILL_CELLS GDS_FILES
 
 # The clock tree stamp hashes the placed database itself, so that a copy of a
 # placed database in its own build folder can be taken on from here.
 $(BUILD)/cts.sha: $(BUILD)/3_place.odb FORCE | $(BUILD)/reports $(BUILD)/logs
 	@$(STAMP) $@ --files $(BUILD)/3_place.odb flow/scripts/platform.tcl flow/scripts/sdc_check.tcl \
-	  flow/scripts/backend_report.tcl flow/scripts/cts.tcl $(SDC) --values "$(call values,$(CTS_VARS))"
+	  flow/scripts/backend_report.tcl flow/scripts/cts.tcl $(SDC) $(filter-out psu_%,$(BLOCK_CLOCK_SUMMARIES)) --values "$(call values,$(CTS_VARS))"
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
 	$(OPENROAD) -no_init -exit flow/scripts/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
@@ -88,3 +97,10 @@ $(BUILD)/final.def: $(BUILD)/6_final.def
 final.gds: $(BUILD)/final.gds
 final.def: $(BUILD)/final.def
 .PHONY: 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb final.gds final.def
+
+# bump plan of the top, committed as the sign-off power sources
+BUMP_FILE ?= signoff/$(TOP).bumps.toml
+bumps: $(BUILD)/2_floorplan.odb
+	PYTHONPATH=flow/py $(OPENROAD) -python -exit flow/py/bumps.py $< $(BUMP_FILE) > $(BUILD)/logs/bumps.log 2>&1
+	grep "^bumps:" $(BUILD)/logs/bumps.log
+.PHONY: bumps

@@ -1,4 +1,4 @@
-include = "signoff/psu_top.limits.toml"
+include = ["signoff/psu_top.limits.toml", "signoff/psu_top.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -12,6 +12,23 @@ SITE = "asap7sc7p5t"
 ROW = 0.270
 SITE_WIDTH = 0.054
 
+# Macro origins sit on whole multiples of this step from the die origin: it
+# is the least common multiple of the row height and the M4 track pitch
+# (0.048 um, first track at 0.012 um). The SRAM pins are 0.024 um M4 bars
+# centred 0.060 um above a multiple of 0.048 um, so only such an origin puts
+# every pin on a track; 12 nm off the grid, detailed routing found no access
+# to the SRAMs' pins (DRT-0255).
+MACRO_STEP_Y = 2.160
+
+# Across, the pin edge is put 6 nm past an M5 track, so that no M5 track
+# crosses a pin. Of the three slice SRAMs of the first routed run only the one
+# placed so routed; the other two had an M5 track inside their pins, the
+# router took M5 vias beside the neighbouring pins and found no path.
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+PIN_EDGE_PHASE = 0.006
+PIN_WIDTH = 0.036
+
 
 def setting(name, default=None):
     text = os.environ.get(name, "").strip()
@@ -59,6 +76,19 @@ def macro_masters(block):
     return sorted({inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().isBlock()})
 
 
+def pin_phase_x(x, width, orient, core):
+    """Move a macro origin by whole sites until its pin edge has the M5 phase."""
+    for step in range(16):
+        for candidate in (x + step * SITE_WIDTH, x - step * SITE_WIDTH):
+            if candidate < core[0] or candidate + width > core[2] + 1e-6:
+                continue
+            edge = candidate if orient == "R0" else candidate + width - PIN_WIDTH
+            phase = (edge - M5_OFFSET) % M5_PITCH
+            if abs(phase - PIN_EDGE_PHASE) < 1e-6:
+                return candidate
+    raise SystemExit("floorplan: no site gives the macro pins their M5 phase")
+
+
 def place(inst, block, x, y, orient):
     inst.setOrient(orient)
     inst.setLocation(dbu(block, x), dbu(block, y))
@@ -73,9 +103,9 @@ def row_far_edge(block, macros, core):
     gap = ((x1 - x0) - len(macros) * width) / len(macros)
     if gap < 0:
         raise SystemExit("floorplan: macros do not fit in one row")
-    y = y0 + snap((y1 - y0) - height, ROW)
+    y = snap(y1 - height, MACRO_STEP_Y)
     for index, inst in enumerate(macros):
-        x = x0 + snap(gap * (index + 1) + width * index, SITE_WIDTH)
+        x = pin_phase_x(x0 + snap(gap * (index + 1) + width * index, SITE_WIDTH), width, "R0", core)
         place(inst, block, x, y, "R0")
 
 
@@ -89,10 +119,10 @@ def quad_centre(block, macros, core):
     centre_y = (y0 + y1) / 2
     rows = (len(macros) + 1) // 2
     stack = rows * height + (rows - 1) * channel
-    bottom = y0 + snap(centre_y - stack / 2 - y0, ROW)
+    bottom = snap(centre_y - stack / 2, MACRO_STEP_Y)
     for index, inst in enumerate(macros):
         row = index // 2
-        y = bottom + snap(row * (height + channel), ROW)
+        y = bottom + snap_up(row * (height + channel), MACRO_STEP_Y)
         if index % 2 == 0:
             x = x0 + snap(centre_x - channel / 2 - width - x0, SITE_WIDTH)
             place(inst, block, x, y, "MY")
@@ -158,14 +188,19 @@ ARRANGEMENTS = {
 
 def keepouts(block):
     """A placement blockage over each macro and its halo, so that global
-    placement already leaves the halo free."""
+    placement already leaves the halo free. The SRAMs have a pin on every M4
+    track of their pin edge, and the halo on that side leaves room to fan
+    their wires out onto M3 and M5."""
     halo = dbu(block, float(setting("MACRO_HALO", "0")))
+    pin_halo = dbu(block, float(setting("MACRO_PIN_HALO", setting("MACRO_HALO", "0"))))
     core = block.getCoreArea()
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             box = inst.getBBox()
-            odb.dbBlockage_create(block, max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
-                                  min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax()))
+            west = pin_halo if inst.getOrient() == "R0" else halo
+            east = pin_halo if inst.getOrient() == "MY" else halo
+            odb.dbBlockage_create(block, max(box.xMin() - west, core.xMin()), max(box.yMin() - halo, core.yMin()),
+                                  min(box.xMax() + east, core.xMax()), min(box.yMax() + halo, core.yMax()))
 
 
 def main():

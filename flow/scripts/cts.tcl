@@ -25,10 +25,18 @@ set_case_analysis 0 [get_ports scan_en]
 # once the tree is built.
 set block [ord::get_db_block]
 set sram_pins {}
+set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend sram_pins [list $pin [[$pin getNet] getName]]
+    if {[$pin getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match psu_* [[$inst getMaster] getName]]} {
+      lappend partition_pins $pin
+    } else {
+      lappend sram_pins [list $pin [[$pin getNet] getName]]
+    }
     $pin disconnect
   }
 }
@@ -177,6 +185,136 @@ foreach entry $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# partition clock branches
+# A partition's registers are clocked its own insertion delay after its clock
+# pin, so each pin gets a repeated branch of its own straight from the clock
+# port, and the branches and the top's register tree are then padded until
+# the top's registers and every partition's registers have the same mean
+# arrival at the slow corner. The partitions' delays are their own final
+# reports' mean arrivals.
+proc pin_arrival {name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [expr {[dict get $times clk slow] / 1e-9}]
+}
+
+proc pad_net {load_pin cell name location} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -buffer_name $name -net_name ${name}_net \
+    -location $location
+}
+
+if {[llength $partition_pins]} {
+  set branch_cell [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
+  set step [ord::microns_to_dbu $::env(CTS_BRANCH_STEP)]
+  set root [$block findBTerm clk]
+  lassign [$root getFirstPinLocation] found root_x root_y
+  set spine_y [ord::microns_to_dbu $::env(CTS_BRANCH_Y)]
+  set branches {}
+  foreach pin $partition_pins {
+    set name [[$pin getInst] getName]
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    # buffers every step along the branch: up to the spine, across, then to the pin
+    set points {}
+    set length [expr {abs($spine_y - $root_y) + abs($pin_x - $root_x) + abs($pin_y - $spine_y)}]
+    for {set distance $step} {$distance < $length} {incr distance $step} {
+      if {$distance <= abs($spine_y - $root_y)} {
+        lappend points [list $root_x [expr {$root_y + $distance}]]
+      } elseif {$distance <= abs($spine_y - $root_y) + abs($pin_x - $root_x)} {
+        set across [expr {$distance - abs($spine_y - $root_y)}]
+        lappend points [list [expr {$root_x + ($pin_x > $root_x ? $across : -$across)}] $spine_y]
+      } else {
+        set last [expr {$distance - abs($spine_y - $root_y) - abs($pin_x - $root_x)}]
+        lappend points [list $pin_x [expr {$spine_y + ($pin_y > $spine_y ? $last : -$last)}]]
+      }
+    }
+    lappend points [list $pin_x [expr {$pin_y + ($pin_y > $spine_y ? -3000 : 3000)}]]
+
+    set driver_net [$block findNet clk]
+    set index 0
+    foreach point $points {
+      set buffer [odb::dbInst_create $block $branch_cell clkbranch_${name}_$index]
+      set net [odb::dbNet_create $block clkbranch_${name}_net$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      set driver_net $net
+      incr index
+    }
+    $pin connect $driver_net
+    dict set branches $name $index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # delays of the partitions behind their pins
+  set delays {}
+  foreach {master summary} $::env(BLOCK_CLOCK_SUMMARIES) {
+    regexp -line {^clock_mean_ns_slow (\S+)} [exec cat $summary] -> delay
+    dict set delays $master $delay
+  }
+  proc partition_arrivals {} {
+    upvar partition_pins pins delays delays
+    set found {}
+    foreach pin $pins {
+      set inst [$pin getInst]
+      set name [$inst getName]
+      set delay [dict get $delays [[$inst getMaster] getName]]
+      dict set found $name [expr {[pin_arrival $name/clk] + $delay}]
+    }
+    return $found
+  }
+  set arrivals [partition_arrivals]
+  lassign [clock_arrivals slow] count top_mean
+  set target [tcl::mathfunc::max $top_mean {*}[dict values $arrivals]]
+  dict for {name arrival} $arrivals {
+    puts [format "clock branch: %s registers at %.3f ns (%d branch buffers)" $name $arrival [dict get $branches $name]]
+  }
+  puts [format "clock tree: top registers at %.3f ns, target %.3f ns" $top_mean $target]
+
+  # pad the early partition branches at their root
+  set step_ps [expr {$::env(CTS_BRANCH_TOLERANCE_PS) / 1000.0}]
+  foreach pin $partition_pins {
+    set name [[$pin getInst] getName]
+    for {set pads 0} {$pads < 20} {incr pads} {
+      if {[dict get [partition_arrivals] $name] >= $target - $step_ps} {
+        break
+      }
+      set first [[$block findInst clkbranch_${name}_0] findITerm A]
+      lassign [$first getAvgXY] found x y
+      pad_net clkbranch_${name}_0/A $::env(CTS_BRANCH_PAD_BUFFER) clkbranch_${name}_pad$pads \
+        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 1000}]]]
+      estimate_parasitics -placement
+    }
+  }
+
+  # pad the top's register tree at its root
+  set tree_root ""
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {![string match clkbranch_* [[$iterm getInst] getName]]} {
+      set tree_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  for {set pads 0} {$pads < 40} {incr pads} {
+    lassign [clock_arrivals slow] count top_mean
+    if {$top_mean >= $target - $step_ps} {
+      break
+    }
+    pad_net $tree_root $::env(CTS_ROOT_BUFFER) clkpad_$pads \
+      [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 2.0 + $pads}]]
+    set tree_root clkpad_$pads/A
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [clock_arrivals slow] count top_mean
+  dict for {name arrival} [partition_arrivals] {
+    puts [format "clock branch: %s registers at %.3f ns after padding" $name $arrival]
+  }
+  puts [format "clock tree: top registers at %.3f ns after %d root buffers" $top_mean $pads]
+}
+
 # insertion delay target
 # Every partition is padded at the root to the same mean arrival at the slow
 # corner, so that the top can clock all partition pins alike.
@@ -186,7 +324,7 @@ set target [expr {$::env(CTS_INSERTION_PS) / 1000.0}]
 set root [lindex [$block getBTerms] [lsearch -exact [lmap term [$block getBTerms] {$term getName}] clk]]
 lassign [$root getFirstPinLocation] found root_x root_y
 set pads 0
-while {$mean < $target && $pads < 40} {
+while {![llength $partition_pins] && $mean < $target && $pads < 40} {
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net clk -buffer_name clkpad_$pads \
     -location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 2.0}]]
   incr pads

@@ -14,8 +14,13 @@ if {$view eq "lef"} {
 
   # without the clock port's driver, which the model would add to every arc
   set ::env(PSU_VIEWS) 1
+  set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "3_place"}]
   read_sdc $::env(SDC)
-  source $::env(PLATFORM)/setRC.tcl
-  estimate_parasitics -placement
+  if {[file exists $build/$::env(VIEW_STAGE).spef]} {
+    read_spef $build/$::env(VIEW_STAGE).spef
+  } else {
+    source $::env(PLATFORM)/setRC.tcl
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name $::env(TOP)_$view -cell_name $::env(TOP) $views/$::env(TOP)_$view.lib
 }

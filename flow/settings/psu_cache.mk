@@ -1,3 +1,6 @@
+# threads of every stage, pinned so that runs repeat
+THREADS = 4
+
 # synthesis
 TOP = psu_cache
 DESIGN_JSON = designs/psu_cache.json
@@ -24,6 +27,9 @@ PIN_TABLE = flow/pins/psu_cache.tsv
 PDN_SCRIPT = flow/scripts/pdn_partition.tcl
 MAX_ROUTING_LAYER = M6
 SUPPLY_PIN_LAYER = M6
+
+# views for the top come from the final database and its extraction
+VIEW_STAGE = 6_final
 
 # placement
 SDC = constraints/psu_cache_func.sdc

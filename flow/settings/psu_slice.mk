@@ -1,3 +1,6 @@
+# threads of every stage, pinned so that runs repeat
+THREADS = 8
+
 # synthesis
 TOP = psu_slice
 DESIGN_JSON = designs/psu_slice.json
@@ -17,12 +20,16 @@ ASPECT_RATIO = 0.60
 CORE_MARGIN = 1.08
 MACRO_ARRANGEMENT = row_far_edge
 MACRO_HALO = 2.0
+MACRO_PIN_HALO = 6.0
 PIN_RULES = flow/pins/psu_slice.rules
 PIN_TABLE = flow/pins/psu_slice.tsv
 PDN_SCRIPT = flow/scripts/pdn_partition.tcl
 MACRO_ORIENTS = R0 MY
 MAX_ROUTING_LAYER = M6
 SUPPLY_PIN_LAYER = M6
+
+# views for the top come from the final database and its extraction
+VIEW_STAGE = 6_final
 
 # placement
 SDC = constraints/psu_slice_func.sdc

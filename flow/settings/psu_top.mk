@@ -1,3 +1,6 @@
+# threads of every stage, pinned so that runs repeat
+THREADS = 8
+
 # synthesis
 TOP = psu_top
 DESIGN_JSON = design.json
@@ -16,6 +19,10 @@ BLOCK_LEFS = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part).lef)
 BLOCK_LIBS_SLOW = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_slow.lib)
 BLOCK_LIBS_FAST = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_fast.lib)
 BLOCK_LIBS_TYPICAL = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_typical.lib)
+
+# The partitions' mean register arrivals, which the top's clock branches
+# make up for, are the ones of the databases that the views come from.
+BLOCK_CLOCK_SUMMARIES = $(foreach part,$(SYNTH_BLACKBOXES),$(part) build/$(part)/reports/6_final_summary.txt)
 
 # floorplan
 VT_TAGS = L R SL
@@ -44,3 +51,12 @@ PLACE_DENSITY = 0.60
 UTILIZATION_MAX = 90
 SETUP_MARGIN = 0
 REPAIR_TNS = 100
+
+# clock tree
+CTS_BRANCH_Y = 135
+CLOCK_LAYERS = M6-M7
+SIGNAL_LAYERS = M2-M7
+
+# finishing: the partitions' own layouts take the place of their abstracts
+GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/6_final.gds)

@@ -1,0 +1,17 @@
+# Read after the level's settings and flow/backend.mk.
+
+.PHONY: checks check-layout-test
+
+# layout targets of a finished level, and its measured pin order
+CHECK_STAGE ?= 6_final
+CHECK_PINS ?= $(BUILD)/reports/pin_order.tsv
+
+checks:
+	mkdir -p $(BUILD)/reports $(dir $(CHECK_PINS))
+	rm -f $(BUILD)/reports/checks.txt $(BUILD)/reports/pin_order.tsv
+	$(OPENROAD) -python -exit scripts/check_layout.py $(BUILD)/$(CHECK_STAGE).odb $(SETTINGS) \
+	  --pins $(PIN_TABLE) --report $(BUILD)/reports/checks.txt --write-pins $(CHECK_PINS)
+
+# spoiled copies of each level's database must fail the checks above
+check-layout-test:
+	bash tests/flow/test_check_layout.sh
