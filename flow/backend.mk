@@ -1,6 +1,6 @@
 # Read after the level's settings, so every value here is a default.
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 # clock tree
 SIGNAL_LAYERS ?= M2-M6
@@ -29,8 +29,11 @@ GRT_SETUP_MARGIN ?= 0
 GRT_HOLD_MARGIN ?= 5
 DRT_END_ITERATION ?= 64
 
+# ECO on the routed database
+ECO_HOLD_MARGIN ?= 5
+
 # finishing
-FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_FILES ?= $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 
@@ -66,9 +69,20 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb
 
 route: $(BUILD)/5_route.odb
 
+# last repairs on extracted wires, with incremental routing
+$(BUILD)/eco.sha: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl --values "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)"
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
+	$(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
+	grep -E "^(eco|route|antenna):" $(BUILD)/logs/5_3_eco.log
+	cat $(BUILD)/reports/5_3_eco_summary.txt
+
+eco: $(BUILD)/5_3_eco.odb
+
 # fill, final database and DEF, then the GDS from the DEF
-$(BUILD)/finish.sha: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/finish.tcl flow/py/stream.py \
+$(BUILD)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ --prev $(BUILD)/eco.sha --files flow/scripts/finish.tcl flow/py/stream.py \
 	  --values "$(call values,$(FINISH_VARS))"
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/finish.sha
@@ -76,10 +90,10 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/finish.sha
 	cat $(BUILD)/reports/6_final_summary.txt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def
-	$(KLAYOUT) -zz -r flow/py/stream.py -rd def=$< -rd gds=$@.tmp -rd top=$(TOP) \
+	$(KLAYOUT) -zz -r flow/py/stream.py -rd def=$< -rd gds=$(BUILD)/6_final.tmp.gds -rd top=$(TOP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_FILES)" \
 	  > $(BUILD)/logs/6_gds.log 2>&1
-	mv $@.tmp $@
+	mv $(BUILD)/6_final.tmp.gds $@
 
 finish: $(BUILD)/6_final.gds
 

@@ -1,6 +1,6 @@
 set corners {slow fast}
 source flow/scripts/platform.tcl
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 
 # fill every free site, taps kept
 filler_placement $::env(FILL_CELLS)

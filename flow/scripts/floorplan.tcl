@@ -5,8 +5,9 @@ read_db $build/2_4_pins.odb
 # Rows within the halo of a macro are cut, which keeps cells out of it and
 # leaves the macro's pin channel to routing and hold buffers.
 set halo $::env(MACRO_HALO)
+set halo_x [expr {[info exists ::env(MACRO_PIN_HALO)] && $::env(MACRO_PIN_HALO) ne "" ? $::env(MACRO_PIN_HALO) : $halo}]
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo_x -halo_width_y $halo
 
 # power grid
 set macros {}
