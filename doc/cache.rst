@@ -343,11 +343,11 @@ an old reader has still to read.
 Message model with fill-pending ways allowed as       None, the plan's rule stands.     A set whose four ways all have a
 victims: a line gets a second miss entry and the                                        fill pending, with a fifth primitive.
 model's miss queue overflows.
-Pipeline model with a pushed miss entry that does not None, the entry takes it.         No case aims at it yet. It needs the
-take a message in the decode stage for its line: the                                    consumed message of an old reader and
-message falls on the new primitive's count, the entry                                   the miss on its line in one cycle.
-keeps a reader that never arrives, its request never
-leaves and the unit hangs.
+Pipeline model with a pushed miss entry that does not None, the entry takes it.         The miss groups at the end of
+take a message in the decode stage for its line: the                                    ``conflict``, 25 to 32 cycles behind
+message falls on the new primitive's count, the entry                                   one reader in every slice, four of
+keeps a reader that never arrives, its request never                                    which meet the message in the cache
+leaves and the unit hangs.                                                              port register.
 ===================================================== ================================= =====================================
 
 The last three rows come from runs in which the rule was removed from the model, to show that the

@@ -197,11 +197,12 @@ before, with the unit drained and idle for 20 cycles, so it must hit.
 Runs
 ----
 
-The eleven runs of sign-off take about 137,000 cycles together, about 12 seconds on RTL with
-Verilator. Each run starts with a reset of the minimum length (three edges) except ``workload``,
-which uses five. In every run about a third of the attribute components of vertices 1 and 2 lie
-close to the base component, at any distance from one unit in the last place to 40 binades, so that
-the subtractors of the plane unit see every alignment and every number of leading zeros.
+The twelve runs of sign-off take about 165,000 cycles together, about 15 seconds on RTL with
+Verilator on an idle machine and 20 seconds on a loaded one. Each run starts with a reset of the
+minimum length (three edges) except ``workload``, which uses five. In every run about a third of the
+attribute components of vertices 1 and 2 lie close to the base component, at any distance from one
+unit in the last place to 40 binades, so that the subtractors of the plane unit see every alignment
+and every number of leading zeros.
 
 =================== ======================================================== ==========================
 Run                 Content                                                  Finding or rule covered
@@ -218,7 +219,16 @@ Run                 Content                                                  Fin
                     line of every slice, one at a time, five times over:
                     a view of the set's oldest line and, 0 to 8 cycles
                     later, a miss that takes that line while the view is
-                    still in the slice, with no earlier miss waiting
+                    still in the slice, with no earlier miss waiting.
+                    Then 64 groups that fill one set and hold ``out_ready``  R1 with up to seven
+                    low behind 1, 2, 4 or 8 lookups of its oldest line       readers waiting, the
+                    before a miss takes that line, so that every miss queue  same-cycle rules of the
+                    entry takes a victim count of 1, 2, 4 and 6 or 7.        cache partition document,
+                    Last, in every slice, one reader of the oldest line      section Lookup pipeline
+                    and a miss or a hit of that line 25 to 32 cycles
+                    later, which meets the reader's consumed message in
+                    the cache port register or in the apply stage, and
+                    a drained miss on the hit line afterwards
 ``misses``          back-to-back misses with no input gap: every slice in    R2, ordering rule 5 (bypass
                     turn, every set of one slice, one set in every slice,    and the stall after a miss),
                     four tags in one set, and second views right behind      one request for a line being
@@ -285,8 +295,6 @@ Run                 Content                                                  Fin
                     ``out_ready``
 =================== ======================================================== ==========================
 
-``mixed`` is generated and passes, but design.json does not list it, so sign-off does not run it.
-
 The ordering rules in the table are numbered as follows:
 
 1. Outputs leave in input order, and a configuration packet applies only to later primitives.
@@ -343,8 +351,49 @@ Most survivors change no output that a run can reach:
   reset clears, so the flags are clear after reset without their own reset.
 
 The one survivor that a run could reach is a bit of a miss entry count held at zero. It shows only
-when the victim of a miss has at least two readers waiting, and ``conflict`` gives each eviction
-one reader.
+when the victim of a miss has at least two readers waiting. The table above was measured before
+``conflict`` had its eviction groups, and the mutant check has not been run since. Copies of the RTL,
+each with one of the changes below, were run on ``conflict`` before and after the groups were
+added.
+
+================================================================ ====== ======
+Change in the RTL copy                                           Before After
+================================================================ ====== ======
+bit 0 of the count of miss entry 3 held at zero                  fails  fails
+bit 1 of the count of miss entry 5 held at zero                  passes fails
+bit 2 of the count of miss entry 11 held at zero                 passes fails
+a pushed miss entry takes no consumed message of its line        passes fails
+a hit takes no account of a consumed message in its cycle        passes fails
+line counts read without the consumed message of their cycle     passes fails
+================================================================ ====== ======
+
+The pushed entry change also fails ``hit_behind_miss``, where three such meetings happen by chance.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs, for each level with its
+own configuration. The figures below come from ``signoff run signoff/LEVEL.toml --only coverage`` on
+the runs of this document. Every level is held to 90%.
+
+=============== ================== ==================== ================================
+Level           Lines              Branches             Excluded
+=============== ================== ==================== ================================
+``psu_slice``   282 of 282 (100%)  108 of 108 (100%)    1 branch of ``psu_recip_seed``
+``psu_cache``   335 of 335 (100%)  156 of 156 (100%)    none
+``psu_top``     785 of 785 (100%)  317 of 317 (100%)    1 branch of ``psu_recip_seed``
+=============== ================== ==================== ================================
+
+Before the exclusion was added, the slice and the top reached 99.3% and 99.7% of their lines and
+99.1% and 99.7% of their branches. The excluded branch is the infinity and NaN case of the reciprocal seed,
+with its assignment. The seed's only divisor is twice the area, a 51-bit integer converted at a
+scale of 2^-16, whose magnitude is at most 2^35. Its exponent field is therefore at most 162, and no
+input reaches the all-ones exponent. The case is kept because the seed unit is specified and tested
+for every binary32 divisor. Each exclusion is written with its reason in the level's sign-off
+configuration.
+
+Line and branch coverage does not show whether two events meet in one cycle, so the same-cycle
+rules of the cache partition are aimed at by ``conflict`` instead (see Not covered).
 
 Not covered
 -----------
@@ -353,17 +402,17 @@ Not covered
 - Four-state behaviour after reset. The Icarus simulation covers it.
 - Resets shorter than the minimum, whose outcome is undefined.
 - Return beats with no request outstanding, whose outcome is undefined.
-- The ``conflict`` run cannot see from outside whether a given group reached the re-allocation under
-  a pending reader, because that depends on the depths of the output path. It sweeps the number of
-  fillers from 0 to 10 so that some group does. The testbench does not confirm which.
+- The testbench cannot see a victim count or the cycle in which a consumed message is applied. A
+  simulation of ``conflict`` that reads the miss queue inside the unit, outside the testbench,
+  showed victim counts of 2, 4 and 6 or 7 in every miss queue entry, four misses and four hits
+  that meet the consumed message of their line in the apply stage, and four misses that meet it
+  in the port register. A change of the depths of the output path or of the link registers can
+  move these meetings, and the testbench would not notice.
 - Victim choice and hit rate are checked only through the exact request counts above.
-- A hit, a miss or a fill that meets a consumed message of the same line in one cycle is reached
-  only by chance. The time from a hit to its consumed message depends on the state of the slice,
-  so no run places the meeting on a chosen line.
+- A fill that meets a consumed message or a lookup of the same line in one cycle is reached only by
+  chance, because the attribute buffer model returns data after a random latency.
 - Coverage of every arithmetic path (for example each rounding case inside the FMA) rests on the FMA
   unit test and on the ``numeric`` run, not on a coverage model of the testbench.
-- An eviction whose victim has two or more readers waiting is tested only by the nine groups at the
-  start of ``conflict``.
 
 Running
 -------

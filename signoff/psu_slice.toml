@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the physical flow, so the RTL scan ports are still unconnected"
+
+[[coverage.exclude]]
+module = "psu_recip_seed"
+text = ["if (divisor_special) begin"]
+reason = "the seed's only divisor is the converted 51-bit twice-area value, whose magnitude is at most 2^35, so no input gives the all-ones exponent of an infinity or NaN"

@@ -554,7 +554,7 @@ def workload():
 
 def conflict():
     case = Case('conflict', 12, ready_mode=READY_HIGH, gap_permille=0, ret_latency_max=4,
-                ret_gap_max=0, max_cycles=40000)
+                ret_gap_max=0, max_cycles=60000)
     fillers = iter(same_set_ids(0, 9, 64, high=0x40) + same_set_ids(0, 10, 64, high=0x50))
     for group, filler_count in enumerate((0, 1, 2, 3, 4, 5, 6, 8, 10)):
         set_number = group % 8
@@ -603,7 +603,49 @@ def conflict():
             if rng.random() < 0.2:
                 # a later view of the evicted primitive misses again
                 case.send(oldest.beat(3))
+    evictions_under_readers(case)
     return case
+
+
+def evictions_under_readers(case):
+    """Misses that take a line while readers of its old primitive wait, in every miss queue entry,
+    and lookups that meet the consumed message of their line."""
+    rng = case.rng
+    case.config(8, 2, invalidate=True, drain=True)
+
+    # Each group makes five misses, so sixteen groups in a row use every miss queue entry. The
+    # slice holds six or seven waiting readers at most, so eight lookups give its largest count.
+    plan = [('readers', readers, group % 4) for readers in (1, 2, 4, 8) for group in range(16)]
+    # a consumed message reaches the cache one cycle later from the east slices than from the west
+    plan += [(kind, gap, slice_number) for kind in ('miss', 'hit') for gap in range(25, 33)
+             for slice_number in range(4)]
+
+    for group, (kind, number, slice_number) in enumerate(plan):
+        ids = same_set_ids(slice_number, rng.randrange(16), 5, high=0x80 + group)
+        lines = [case.primitive(prim_id, 4, 4, mask=0b11) for prim_id in ids[:4]]
+        fresh = case.primitive(ids[4], 4, 4, mask=0b11)
+        for primitive in lines:
+            case.send(primitive.beat(0), drain=primitive is lines[0])
+
+        if kind == 'readers':
+            for reader in range(number):
+                first = reader == 0
+                case.send(lines[0].beat(1, (5 + reader, 4)), drain=first, hold_low=120 if first else 0)
+            case.send(fresh.beat(0))
+            case.send(fresh.beat(1))
+            continue
+
+        # the second lookup reaches the allocate stage as the reader's consumed message is in the
+        # cache port register or is applied to the line, depending on the gap
+        case.send(lines[0].beat(1), drain=True, idle=8)
+        if kind == 'miss':
+            case.send(fresh.beat(0), idle=number)
+            case.send(fresh.beat(1))
+        else:
+            # a count left one too high would hold back the request of the line's next miss
+            case.send(lines[0].beat(1, (5, 4)), idle=number)
+            case.send(fresh.beat(0), drain=True)
+            case.send(fresh.beat(1))
 
 
 def misses():
