@@ -131,6 +131,69 @@ uncertainty once on the whole path, so the top's part is 705.6 ps for clock-to-o
 and the setup of the register at the far end. Flat timing with extracted parasitics of both levels is
 the check that each crossing closes.
 
+Flat timing
+-----------
+
+Flat timing links ``psu_top`` with its four slices and its cache partition as netlists and times the
+whole design in OpenSTA, one session for each corner and mode (``make flat-timing``, which runs
+``scripts/flat_timing.py`` and through it ``scripts/flat_timing.tcl``). Each session reads the ASAP7
+Liberty of its corner and the SRAM views, the final netlists of the three levels, the top's SPEF, and
+each partition's SPEF under the path of its instance (``u_slice0`` to ``u_slice3`` and ``u_cache``).
+It then reads the top's SDC of the mode and propagates the clock. The top's SDC derates no SRAM,
+because its SRAMs are inside the partition views, so the script puts the 10% derate of the partition
+SDCs on the SRAM cells.
+
+The inputs are taken from the sign-off folder of each level (``build/signoff/LEVEL``), as
+``layout/final.v`` and ``parasitics/slow.spef`` or ``parasitics/fast.spef``. With ``FLAT_SOURCE=flow``
+they are ``6_final.v`` and ``6_final.spef`` of the build folders, where one extraction serves both
+corners. Every run writes ``build/flat/summary.txt`` and ``build/flat/summary.rst`` with the worst setup
+and hold slack, the TNS, the number of violating endpoints, the worst paths and the crossing check.
+Each summary names the netlists, SPEF files and SDC that were read.
+
+The flat run measures the top's port budgets from the mean clock arrival over every register of the
+flat design, not over the top's own, so its figures at the top ports differ a little from those of the
+top's sign-off. Paths through an SRAM rest on its typical view, so their figures are estimates.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+Every signal port of a partition instance is a crossing. It is timed at the leaf pins next to the
+partition pin on the inside, which are the loads of an input port and the driver of an output port, so
+the wire of the crossing net counts on the top's side. The arrival A and slack S are taken at the edge
+with the worst setup slack. L is the mean clock arrival at the registers of that partition instance,
+the point from which its own budgets count. T is the period and U the setup uncertainty.
+
+============== ===================== =====================
+Port           Outside               Inside
+============== ===================== =====================
+input          A - L                 T - S - outside
+output         T - S - inside        A - L + U
+============== ===================== =====================
+
+The two parts add up to T - S. A crossing is flagged when its setup slack is negative, so that the
+parts exceed the period, when the outside part exceeds the budget of the partition SDC of the mode,
+when the inside part exceeds that SDC's period less its budget, or when its hold slack is negative.
+Ports without a timed path, such as ``scan_en`` under case analysis and the unread ``lk_view`` of the
+cache partition, are listed and not flagged.
+
+Failures
+~~~~~~~~
+
+The run exits with 1 on any setup or hold violation or flagged crossing. It exits with 2 when it
+cannot judge: a missing netlist, SPEF, SDC or Liberty file, an error or a time-out of ``sta`` (one hour
+a session), a line of its reports that is not understood, a cell without a timing view other than tap
+and fill cells, or a net with loads but no parasitics. ``make flat-timing-negative`` runs two bad cases
+and requires exactly these codes: the top's ``func`` SDC with a period of 600 ps, and a missing slice
+SPEF.
+
+Development runs
+~~~~~~~~~~~~~~~~
+
+Before the levels are routed, ``make flat-timing-dev`` writes netlists from copies of the placed
+databases and times them without parasitics and with ideal clocks, since those databases have no clock
+tree. ``make flat-timing-dev-estimate`` reads placement estimates as SPEF in the same way. Both runs
+write their own folders under ``build/flat``, and their summaries say that they are development runs.
+
 Drivers and loads
 -----------------
 

@@ -192,9 +192,10 @@ estimate_parasitics -placement
 # the top's registers and every partition's registers have the same mean
 # arrival at the slow corner. The partitions' delays are their own final
 # reports' mean arrivals.
+# The late arrival at a block's clock pin carries the SDC's 5% late derate,
+# which the registers' mean arrival, midway between early and late, does not.
 proc pin_arrival {name} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  return [expr {[dict get $times clk slow] / 1e-9}]
+  return [expr {[get_property [get_pins $name] arrival_max_rise] / 1.05 / 1000.0}]
 }
 
 proc pad_net {load_pin cell name location} {
