@@ -16,7 +16,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place views pin-tables levels ci-flow model picture xcheck clean-level FORCE
+.PHONY: all synth floorplan place views pin-tables levels ci-flow model picture xcheck clean-level signoff FORCE
 
 all: place
 
@@ -160,6 +160,25 @@ levels:
 	$(MAKE) place views LEVEL=psu_cache SETTINGS=flow/settings/psu_cache.mk BUILD=build/psu_cache
 	$(MAKE) place LEVEL=psu_top SETTINGS=flow/settings/psu_top.mk BUILD=build/psu_top
 
+# Every level to GDS, then the sign-off command and the project's own checks.
+# Each part runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_JOBS ?= 4
+PARTITIONS := psu_slice psu_cache
+signoff:
+	status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) finish views LEVEL=$$level SETTINGS=flow/settings/$$level.mk BUILD=build/$$level || status=1; \
+	done; \
+	$(MAKE) finish LEVEL=psu_top SETTINGS=flow/settings/psu_top.mk BUILD=build/psu_top || status=1; \
+	for level in $(PARTITIONS) psu_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  $(MAKE) checks scan-sim xcheck-netlist LEVEL=$$level SETTINGS=flow/settings/$$level.mk BUILD=build/$$level \
+	    || status=1; \
+	done; \
+	$(MAKE) latency-netlist flat-timing LEVEL=psu_top SETTINGS=flow/settings/psu_top.mk BUILD=build/psu_top || status=1; \
+	exit $$status
+
 # CI: the slice through global placement, then the floorplan targets
 ci-flow:
 	$(MAKE) build/psu_slice/3_3_place_gp.odb LEVEL=psu_slice
@@ -187,5 +206,7 @@ FORCE:
 # clock tree, routing and finishing
 -include flow/backend.mk
 
-# own layout checks of a finished level
+# own checks of a finished level: layout, gate-level simulation, flat timing
 -include flow/checks.mk
+-include flow/gatesim.mk
+-include flow/flat.mk

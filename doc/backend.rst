@@ -117,11 +117,50 @@ overflow.
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs and finds nothing, and no diode is inserted.
 
+SRAM pins
+~~~~~~~~~
+
+``fakeram7_64x256`` has a signal pin on every M4 track of its pin edge (518 pins at 48 nm pitch), each
+24 nm tall and 36 nm wide. The floorplan places every SRAM origin on a multiple of 2.16 um in y, which
+is the least common multiple of the row height and the M4 pitch, so every pin is centred on an M4
+track. In x the pin edge is placed 6 nm past an M5 track, so that no M5 track crosses a pin and the
+router does not take M5 vias beside the neighbouring pins. The slice SRAMs also have a 6 um halo on the
+pin edge (``MACRO_PIN_HALO``) against 2 um elsewhere, cut from the rows and blocked for placement, so
+that the 518 wires can fan out onto M3 and M5 before the first cells.
+
+ECO stage
+---------
+
+The last repairs run on the routed database (``flow/scripts/eco.tcl``, stage ``5_3_eco``). Wires are
+estimated from an incremental global route, and ``repair_design``, setup repair with a margin of
+``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released follow. Cells that existed
+before and kept their master are locked during legalisation, so only new and resized cells move. The
+wires of every net on a new, resized or moved cell are removed, and the incremental global route and
+a detailed route connect them again. The margin covers the difference between the global route
+estimate and the sign-off extraction, which was 31 ps at the slow corner on the cache partition.
+
+The stage also renames a net that has a port's name but is not on that port. Scan stitching moves a
+chain output port from its tie-off to the last flop of the chain, and where synthesis had shared that
+tie-off with other constant inputs (three write data bits of each tag SRAM in the cache partition)
+the tie net kept the port's name. ``write_verilog`` then joined it to the port, so the netlist showed
+the tie cell and the chain driving ``scan_out[0]`` together.
+
+Partition clock branches at the top
+-----------------------------------
+
+The top's own registers get a tree from ``clock_tree_synthesis`` with the partition clock pins taken
+off. Each partition pin then gets a branch of its own from the clock port, with ``CTS_BRANCH_BUFFER``
+every ``CTS_BRANCH_STEP`` (60 um) along the spine row (``CTS_BRANCH_Y``). The partition's registers are
+clocked the branch delay plus the partition's own mean arrival, read from the partition's final report.
+Branches that arrive early are padded at their root with ``CTS_BRANCH_PAD_BUFFER`` cells, and the top's
+register tree is padded at its root, until every group lies within ``CTS_BRANCH_TOLERANCE_PS`` (8 ps)
+of the latest one.
+
 Finishing
 ---------
 
-Every free site is filled with ``FILLER_ASAP7_75t_R`` and ``FILLERxp5_ASAP7_75t_R``, and the tap cells
-stay as placed. No decap cells are added after routing, because they can break the spacing to routed
+Every free site is filled with ``FILLER`` and ``FILLERxp5`` cells of the row's threshold voltage
+(L, R and SL, since each row carries its own implant), and the tap cells stay as placed. No decap cells are added after routing, because they can break the spacing to routed
 wires. The database, the DEF and the netlist are written before parasitics are extracted, since
 extraction drops the router's patches. Timing is then reported on extracted wires
 (``rcx_patterns.rules``) at both corners.

@@ -31,6 +31,8 @@ DRT_END_ITERATION ?= 64
 
 # ECO on the routed database
 ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 40
+ECO_REPAIR ?= 0
 
 # finishing
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -71,11 +73,11 @@ route: $(BUILD)/5_route.odb
 
 # last repairs on extracted wires, with incremental routing
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl --values "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)"
+	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl --values "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR=$(ECO_REPAIR)"
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
 	$(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
-	grep -E "^(eco|route|antenna):" $(BUILD)/logs/5_3_eco.log
+	grep -E "^(eco|route|antenna):" $(BUILD)/logs/5_3_eco.log || true
 	cat $(BUILD)/reports/5_3_eco_summary.txt
 
 eco: $(BUILD)/5_3_eco.odb

@@ -291,6 +291,8 @@ if {[llength $partition_pins]} {
   }
 
   # pad the top's register tree at its root
+  # Each pad goes in front of the same tree root pin, so the pads form a
+  # chain between the clock port and the tree.
   set tree_root ""
   foreach iterm [[$block findNet clk] getITerms] {
     if {![string match clkbranch_* [[$iterm getInst] getName]]} {
@@ -304,7 +306,6 @@ if {[llength $partition_pins]} {
     }
     pad_net $tree_root $::env(CTS_ROOT_BUFFER) clkpad_$pads \
       [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 2.0 + $pads}]]
-    set tree_root clkpad_$pads/A
     estimate_parasitics -placement
   }
   detailed_placement
