@@ -7,17 +7,18 @@ Makefile includes. Every stage loads the slow (SS, 0.63 V, 100 C) and the fast (
 and hold are repaired on both, with the level's ``func`` SDC and its derates. Each stage keeps a
 content stamp like the stages before it, and the clock tree stamp hashes the placed database itself.
 
-=================== ======================= ================================================
-Target              Script                  Database and files
-=================== ======================= ================================================
-``4_cts.odb``       ``flow/scripts/cts.tcl`` ``4_1_tree.odb`` (tree only), ``4_cts.odb``
-``5_1_grt.odb``     ``flow/scripts/route.tcl`` global route and repair on its wires
-``5_route.odb``     ``flow/scripts/route.tcl`` detailed route, antenna check
-``6_final.odb``     ``flow/scripts/finish.tcl`` fill, ``6_final.def``, ``6_final.v``,
-                                            ``6_final.spef``
-``final.gds``       ``flow/py/stream.py``   ``6_final.gds`` streamed from the DEF, copied
-``final.def``                               copy of ``6_final.def``
-=================== ======================= ================================================
+=================== ============================ ================================================
+Target              Script                       Database and files
+=================== ============================ ================================================
+``4_cts.odb``       ``flow/scripts/cts.tcl``     ``4_1_tree.odb`` (tree only), ``4_cts.odb``
+``5_1_grt.odb``     ``flow/scripts/route.tcl``   global route and repair on its wires
+``5_route.odb``     ``flow/scripts/route.tcl``   detailed route, antenna check
+``5_3_eco.odb``     ``flow/scripts/eco.tcl``     net names, repair on the routed database
+``6_final.odb``     ``flow/scripts/finish.tcl``  fill, ``6_final.def``, ``6_final.v``,
+                                                 ``6_final.spef``
+``final.gds``       ``flow/py/stream.py``        ``6_final.gds`` streamed from the DEF, copied
+``final.def``                                    copy of ``6_final.def``
+=================== ============================ ================================================
 
 A level is built with, for example, ``make final.gds LEVEL=psu_slice``. ``BUILD`` may point at
 another folder that holds a copy of a placed database, and ``-o BUILD/3_place.odb`` then keeps make
@@ -81,28 +82,34 @@ chains need hold buffers at the fast corner. The repair margins are settings.
 about 8,000 pins. The clock tree stage buffers it first with the case released (373 buffers in the
 slice).
 
-================================= ============ =================================================
-Setting                           Value        Use
-================================= ============ =================================================
-``CTS_ROOT_BUFFER``               BUFx16f (L)  root buffer, and root padding
-``CTS_BUFFERS``                   BUFx4, BUFx8, tree buffers
-                                  BUFx12 (L)
-``CTS_CLUSTER_SIZE``              20           sinks per leaf buffer
-``CTS_CLUSTER_DIAMETER``          25 um        largest leaf cluster
-``CTS_SRAM_BUFFER``               BUFx16f (L)  one for each SRAM clock pin
-``CTS_SRAM_TAP_LEVELS``           2            levels above the nearest ungated leaf
-``CTS_INSERTION_PS``              265          slow-corner mean arrival target
-``CTS_SETUP_MARGIN``              20 ps        setup repair after the tree
-``CTS_HOLD_MARGIN``               5 ps         hold repair after the tree
-``SIGNAL_LAYERS``                 M2-M6        signal routing
-``CLOCK_LAYERS``                  M5-M6        clock routing
-``GRT_ADJUSTMENT``                0.05         capacity reduction on M2 to M6
-``GRT_SETUP_MARGIN``              0 ps         setup repair on global route wires
-``GRT_HOLD_MARGIN``               5 ps         hold repair on global route wires
-``DRT_END_ITERATION``             64           detailed route iterations
-``FILL_CELLS``                    FILLER,      fill
-                                  FILLERxp5 (R)
-================================= ============ =================================================
+=========================== ============================ ============================================
+Setting                     Value                        Use
+=========================== ============================ ============================================
+``CTS_ROOT_BUFFER``         BUFx16f (L)                  root buffer, and root padding
+``CTS_BUFFERS``             BUFx4, BUFx8, BUFx12 (L)     tree buffers
+``CTS_CLUSTER_SIZE``        20                           sinks per leaf buffer
+``CTS_CLUSTER_DIAMETER``    25 um                        largest leaf cluster
+``CTS_SRAM_BUFFER``         BUFx16f (L)                  one for each SRAM clock pin
+``CTS_SRAM_TAP_LEVELS``     2                            levels above the nearest ungated leaf
+``CTS_INSERTION_PS``        265                          slow-corner mean arrival target
+``CTS_SETUP_MARGIN``        20 ps                        setup repair after the tree
+``CTS_HOLD_MARGIN``         5 ps                         hold repair after the tree
+``CTS_BRANCH_BUFFER``       BUFx16f (L)                  top partition clock branches
+``CTS_BRANCH_STEP``         60 um                        buffer spacing along a branch
+``CTS_BRANCH_PAD_BUFFER``   BUFx4 (L)                    branch padding
+``CTS_BRANCH_TOLERANCE_PS`` 8                            mean arrival window of the groups
+``SIGNAL_LAYERS``           M2-M6 (top M2-M7)            signal routing
+``CLOCK_LAYERS``            M5-M6 (top M6-M7)            clock routing
+``GRT_ADJUSTMENT``          0.05                         capacity reduction on the signal layers
+``GRT_SETUP_MARGIN``        0 ps                         setup repair on global route wires
+``GRT_HOLD_MARGIN``         5 ps                         hold repair on global route wires
+``GRT_SLEW_MARGIN``         15%                          slew and capacitance margin of repair_design
+``DRT_END_ITERATION``       64                           detailed route iterations
+``ECO_REPAIR``              0                            repair on the routed database
+``ECO_SETUP_MARGIN``        40 ps                        setup margin of that repair
+``ECO_HOLD_MARGIN``         5 ps                         hold margin of that repair
+``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL) fill
+=========================== ============================ ============================================
 
 Routing
 -------
@@ -285,19 +292,20 @@ Figures are from the flow's own timing, with placement estimates after the tree 
 estimates after global routing. Slack is the worst at each corner over both corners' repairs. The
 SRAM views are typical only, so every figure that includes an SRAM path is an estimate.
 
-=============================================== ===================== =====================
-Figure                                          psu_slice             psu_cache
-=============================================== ===================== =====================
-cells after the tree (placed: 44,103 and 45,664) 51,697               not run
-hold buffers after the tree                     5,972                 not run
-mean clock arrival, SS and FF (ns)              0.270, 0.155          not run
-skew at the registers, SS and FF (ns)           0.065, 0.046          not run
-setup slack after the tree, SS and FF (ns)      +0.004, +0.219        not run
-hold slack after the tree, SS and FF (ns)       +0.008, +0.004        not run
-global route overflow                           0                     not run
-setup slack after global route, SS and FF (ns)  -0.014, +0.220        not run
-hold slack after global route, SS and FF (ns)   +0.008, +0.004        not run
-=============================================== ===================== =====================
+========================================== ====================== ======================
+Figure                                     psu_slice (run 8)      psu_cache
+========================================== ====================== ======================
+cells after the tree                       52,178 (placed 44,091) 42,652 (placed 40,251)
+hold buffers after global route            6,752                  1,524
+mean clock arrival after the tree, SS (ns) 0.281                  0.284
+setup slack after the tree, SS (ns)        -0.004                 +0.020
+hold slack after the tree, FF (ns)         +0.003                 +0.004
+global route overflow                      0                      0
+setup slack after global route, SS (ns)    -0.012                 -0.021
+hold slack after global route, FF (ns)     +0.001                 +0.004
+detailed route markers                     not converged          0
+setup and hold at sign-off (ns)            not run                -0.052, -0.0001
+========================================== ====================== ======================
 
 Run record
 ----------
@@ -391,16 +399,20 @@ floorplan stage.
 Open items
 ----------
 
-- ``psu_slice`` has no detailed route, fill, final database, DEF or GDS yet, so there are no DRC,
-  antenna or extracted timing figures. The global route of the last run (``5_1_grt.odb``, overflow 0,
-  setup -0.014 ns at SS, hold +0.004 ns at FF) is the best database.
-- ``psu_cache`` has not been started beyond a copy of its placed database.
-- Sign-off (``signoff run signoff/psu_slice.toml --only timing,layout``) has not been run, because no
-  final database exists and the configuration names its files without variables.
-- Hold repair adds about 6,300 buffers to the slice, four times the plan's SRAM estimate. Most go to
+- ``psu_slice`` has no final database. With its SRAMs on the track grid it routed past the pin access
+  step but stopped near 5,000 markers after eleven passes (run 7). Run 8, with a 6 um halo on the SRAM
+  pin edge, had 21,793 markers after its first pass and was still routing when the last records were
+  written.
+- ``psu_top`` has been placed and globally routed only as a check of the spine (no overflow), from the
+  views of the placed slice. Its clock branches have run once, with those views, which give the
+  slice clock pin the whole register load and so a branch delay of about 0.7 ns. The top's own
+  register tree has a mean arrival of 0.53 ns at SS, about twice a partition's.
+- The cache partition misses setup by 52 ps at SS after extraction, from the partition reset register
+  to the line counts, and its drop is 1.32% against 1%. Repair on the routed database stops with
+  RSZ-0074, so the ECO stage only renames nets for now.
+- Hold repair adds about 6,700 buffers to the slice, four times the plan's SRAM estimate. Most go to
   scan inputs and input ports. The input registers of the view link are clocked about 23 ps after the
   reference register of the port budgets at FF, against a minimum input delay of 0, and that alone costs
   about 1,000 buffers in the south-west corner.
-- The insertion delay target (265 ps) was set from the slice, whose tree gives 270 ps at SS with no
-  padding. The root padding has not been exercised on a partition yet.
-- ``flow/py/stream.py`` and ``flow/scripts/finish.tcl`` have not been run.
+- The flow's own extraction at the finish stage disagrees with the sign-off extraction by 180 ps of
+  setup slack on the cache partition, so only sign-off figures are used for timing decisions.

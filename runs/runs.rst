@@ -15,8 +15,22 @@ top with three-beat buffers    psu_top   place      +0.006   0.000    not run  n
 slice clock tree (run 4)       psu_slice cts        +0.004   0.000    +0.004   not run    n/a    7,407      1c9e785
 slice global route (run 5)     psu_slice grt        -0.006   -0.008   +0.002   0          n/a    7,456      1c9e785
 slice detailed route (run 6)   psu_slice route      stopped  stopped  stopped  0          23,760 7,460      1c9e785
+slice SRAMs on track (run 7)   psu_slice route      -0.004   n/a      +0.002   0          4,859  not kept   a8ec4f7
+cache partition to GDS         psu_cache route      -0.021   n/a      +0.004   0          0      6,064      a8ec4f7
+cache sign-off run             psu_cache signoff    -0.052   -3.08    -0.0001  n/a        0      6,064      098238d
+top global route check         psu_top   place      +0.006   0.000    not run  0          n/a    not kept   098238d
+slice SRAM pin halo (run 8)    psu_slice grt        -0.012   n/a      +0.001   0          n/a    7,502      098238d
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
+
+Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
+markers. The cache partition routed clean from the same flow and was judged by the sign-off command,
+with setup, hold, slew and IR drop failing (record: routed cache partition). Its slack columns before
+the sign-off row are the global route estimates. The top global route check is a global route of the
+placed top with the old views, to measure the spine: no overflow on any layer, 11% of the tracks
+used and 724,910 um of wire. Run 8 of the slice, with a 6 um halo on the SRAM pin edge, was still in
+detailed routing when this table was written.
 
 The detailed route of the slice stopped with DRT-0255 on the pins of two SRAMs, with 23,760 markers at
 70% of the first pass. Its record is in the back end document. The records of the other runs are in
-this folder: cache lookup timing, slice product unit, top beat buffers and placement of all levels.
+this folder: cache lookup timing, slice product unit, top beat buffers, placement of all levels and the
+routed cache partition.

@@ -21,7 +21,10 @@ if {$step eq "global"} {
 
   # repair on routed wires
   global_route -start_incremental
-  repair_design
+  # Extraction at sign-off raised slews by up to 9% over the global route
+  # estimate (an SDFHx1 with fanout 15 at 0.348 ns against 0.32 ns), so slew
+  # and capacitance are repaired with a margin.
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap
   if {[sta::worst_slack_cmd max] < 0} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

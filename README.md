@@ -15,26 +15,33 @@ region and the east region.
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed at the target clock, and the
-slice has a clock tree and a global route. Detailed routing, GDS, flat timing and the full sign-off
-runs are not done yet. Only the lock, design, bench and mutant checks of `signoff` have run, and they
-pass at every level, so `signoff/pending` has no rows. Every other check is open because it has not
-run.
+The design is **not signed off**. The cache partition has a routed database and GDS and one full run
+of `signoff`, which ends SIGNOFF FAIL with 24 checks passed and setup (-0.052 ns), slew and IR drop
+(1.32% against 1%) failing. These are rows of `signoff/pending`. The slice partition is placed and
+globally routed, but its detailed route has not converged, and the top is placed and globally routed
+only as a check of its spine, so neither has a full sign-off run. Flat timing, the scan shift
+simulation, the netlist four-state check and the netlist hit latency exist as scripts but have not run
+on final netlists. RTL freeze is not declared.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | placed worst setup slack, ideal clocks: slice -0.001 ns, cache +0.003 ns, top +0.006 ns | placement of all levels |
-| Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles over 132 hits (RTL) | testbench `workload` |
-| Hit latency | at most 48 cycles | 35 cycles (RTL) | testbench `workload` |
-| SLVT share | at most 25% at every level | 0.1%, 0.2%, 0.1% of placed cells | placement of all levels |
-| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9% | placement of all levels |
-| Plain channels | at most 12 um | 11.93 and 11.83 um | placement of all levels |
-| Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | placement of all levels |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,971 / 39,501 / 21,244 at synthesis | specification, Size |
-| Static IR drop | at most 3% per rail | not measured | |
-| Hold, fast corner | no violation | slice +0.004 ns after its clock tree, others not run | back end document |
-| Setup and hold with extracted parasitics, both modes | no violation | not run (no routed level) | |
-| Sign-off | SIGNOFF PASS at every level | lock, design, bench and mutants pass at every level; the rest not run | `bash .ci/run` |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache: -0.052 ns setup at SS, -0.0001 ns hold at FF, extracted; slice: -0.012 ns at global route; top: +0.006 ns placed | cache sign-off run (098238d), run table |
+| Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
+| Hit latency | at most 48 cycles | 35 cycles (RTL); netlist not measured | testbench `workload` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
+| SLVT share | at most 25% at every level | 0.7% cache (routed), 1.0% slice (global route), 0.1% top (placed) | flow summaries |
+| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9% | floorplan |
+| Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
+| Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,971 / 39,501 / 21,244 at synthesis, 42,763 routed cache | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | cache 1.32% (VDD), 1.19% (VSS) | cache sign-off run |
+| Spine routing | no global route overflow | 0 overflow, 11% of tracks | top global route check (098238d) |
+| Sign-off | SIGNOFF PASS at every level | cache FAIL (3 checks); slice and top not run in full | `signoff run` |
+
+![Routed cache partition](runs/psu_cache_routed.png)
+
+The routed cache partition, from the sign-off run of commit 098238d: the four tag SRAMs at the
+centre, with their pin edges facing the channel between the columns.
 
 ## Use
 
@@ -48,6 +55,10 @@ KLayout's Python module, and rumur for the ordering models. The ASAP7 platform i
 | `bash .ci/run` | the test command: design, bench and mutant checks of every level, the slice flow through global placement with the floorplan check, early sign-off of every level, and the model's self-test |
 | `make levels` | synthesis, floorplan and placement of the slice, the cache partition and the top, with partition views |
 | `make LEVEL=psu_slice place` | one level through placement (also `synth`, `floorplan`, `views`) |
+| `make LEVEL=psu_cache finish` | one level through clock tree, routing, ECO stage, fill and GDS (also `cts`, `route`, `eco`) |
+| `make signoff` | every level to GDS, then `signoff run` and the own checks of each level |
+| `make LEVEL=psu_cache checks` | own layout checks of a finished level (SLVT, utilization, channels, outline, pin order) |
+| `make flat-timing` | flat timing of the top with every partition, at SS and FF in both modes |
 | `make model` | the two Murphi models of the cache ordering rules |
 | `python3 tests/unit/test_fp_units.py` | the floating-point units against the reference arithmetic |
 | `bash tests/xcheck/run.sh` | four-state reset check in Icarus |
