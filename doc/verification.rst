@@ -424,3 +424,140 @@ Running
     verilator --binary --timing -j 2 -Wno-fatal --top-module psu_tb -Irtl rtl/psu_pkg.sv <RTL files> \
         rtl/sim/fakeram7_64x256.sv rtl/sim/fakeram7_64x21.sv tb/*.sv
     obj_dir/Vpsu_tb +test=workload +period_ns=1.176
+
+Gate-level checks
+-----------------
+
+Three simulations of the netlists cover what sign-off does not: the scan chains in shift, the
+reset of every control output from an unknown start, and the hit latency of the top. They run on
+each level's ``6_final.v`` as the finish stage writes it, and the top's netlist runs with the
+netlists of its partitions from the same stage. The cells are the platform's Verilog models of the
+RVT library, which ``tests/gate/cells.py`` copies under the L and SL names as well. It leaves out
+their timing sections and ties the delayed inputs of the timing checks to their pins. In Icarus every
+flip-flop output moves 10 ps after its clock edge, so that the zero-delay clock tree has reached every
+register before any data changes. The SRAMs are the project's behavioural models.
+
+============================================= =========================================================
+Command                                       Check
+============================================= =========================================================
+``make scan-sim LEVEL=L``                     scan shift through every chain of level ``L``
+``make xcheck-netlist LEVEL=L``               four-state reset check of level ``L``
+``make latency-netlist LEVEL=psu_top``        hit latency of the top
+``make scan-sim-fault LEVEL=L``               the scan check on a netlist with two chain links swapped
+``make xcheck-netlist-fault LEVEL=L``         the reset check on a netlist with one output register
+                                              left without reset
+``make latency-netlist-fault LEVEL=psu_top``  the latency run held to a limit of 34 cycles
+============================================= =========================================================
+
+Each target takes the netlist from ``$(BUILD)/$(GATE_STAGE).v`` and the database from
+``$(BUILD)/$(GATE_STAGE).odb``, with ``GATE_STAGE`` set to ``6_final`` unless it is given. The top
+takes its partitions from ``SLICE_BUILD`` and ``CACHE_BUILD`` at the same stage. Results go to
+``build/gatesim/LEVEL``. A target fails on a failed check, a missing file, a tool error, a time-out
+or a line of the simulation that its script cannot read. A fault target passes only when its check
+fails on the planted fault.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are first traced in the database. Each chain is followed from ``scan_in[i]`` through
+buffers, inverters and scan flops to ``scan_out[i]``, and the number of flops and inversions on it is
+recorded. A chain of the top that enters a partition at its ``scan_in[j]`` leaves it at its
+``scan_out[j]`` and counts that partition chain's flops. The trace fails on a fork, a break, a loop,
+a chain that ends at another bit and any scan flop that is on no chain.
+
+The netlist is then clocked at the shift period of 10 ns with ``scan_en`` held as the level's shift
+SDC holds it by case analysis. Every other functional input, ``rst_n`` included, takes a new random
+value in every cycle, since shift must not depend on it. A pseudo-random pattern is shifted into every
+chain for the length of the longest chain plus 256 cycles. A chain's length is the only delay at which
+its ``scan_out`` gives back the pattern, inverted or not, in every cycle from then on, and it must
+equal the database's count of flops, with the inversion given by the number of inversions on the chain.
+Every flop starts unknown in Icarus, so the number of cycles before ``scan_out`` is first known must
+equal the length as well.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+Every register and SRAM word starts unknown. ``rst_n`` is low at three rising edges, the minimum reset
+of the interface document, and the level is then idle for 16 cycles with ``scan_en`` low. Valid and
+credit inputs are low, ``out_ready`` is high, and data and scan inputs take new random values in every
+cycle. Each control output below is sampled between edges from the edge that releases ``rst_n``, and
+any bit that is unknown or floating fails the check.
+
+============= ==============================================================
+Level         Control outputs
+============= ==============================================================
+``psu_top``   ``in_ready``, ``out_valid``, ``out_last``, ``attr_req_valid``
+``psu_slice`` ``view_credit``, ``beat_valid``, ``cons_valid``
+``psu_cache`` ``lk_credit``, ``tok_valid[3:0]``, ``fill_valid``, ``attr_req_valid``
+============= ==============================================================
+
+Hit latency
+~~~~~~~~~~~
+
+The testbench ``psu_tb`` is built in Verilator on the netlists of the top and its partitions and runs
+``gate_latency``, a short run that ``tests/gate/latency/case.py`` writes with the run generator. It
+holds eight isolated hits, two in each slice, each the second view of a primitive whose first view
+was read just before. A tile of 16 primitives in two views at the full rate follows, so that every
+output beat of a loaded netlist is also checked against the model. The latency is measured as in the
+figure ``hit_latency_cycles`` and must be at most 48 cycles at every probe. Icarus cannot build the
+testbench, whose tables are associative arrays.
+
+Results
+~~~~~~~
+
+The netlists below were written by ``write_verilog`` from copies of the placed databases
+(``3_place.odb``), before the clock tree, because no level had a final netlist yet. They were run with
+``GATE_STAGE=3_place``. Times are wall-clock on one core, with the Verilator build on two.
+
+=============== =================== ============================================== ============
+Level           Check               Result                                         Time
+=============== =================== ============================================== ============
+``psu_slice``   scan shift          chain 0 fails, 7 of 8 pass; all 8 pass with    84 s
+                                    the tie net renamed (984 and 985 flops)
+``psu_slice``   four-state reset    3 of 3 control outputs known                   9 s
+``psu_cache``   scan shift          chain 0 fails, 7 of 8 pass; all 8 pass with    72 s
+                                    the tie net renamed (818 and 819 flops)
+``psu_cache``   four-state reset    4 of 4 control outputs known                   9 s
+``psu_top``     scan shift          chains 0, 8, 16, 24 and 32 fail, 43 of 48      13 min
+                                    pass; all 48 pass with the partitions' tie
+                                    nets renamed (818 to 1,262 flops)
+``psu_top``     four-state reset    4 of 4 control outputs known                   52 s
+``psu_top``     hit latency         output mismatch in scale 0 of the first        17 min
+                                    view; with the tie nets renamed, 35 cycles     build, 48 s
+                                    at all eight probes and 144 beats checked      run
+=============== =================== ============================================== ============
+
+Chain 0 of both partitions fails because of the netlist, not the layout. Synthesis ties
+``scan_out[0]`` low and uses the same constant for two data inputs in lane 0 of the slice, and for
+write-data bits 18 to 20 of the four tag SRAMs in the cache partition. When the scan stitch moves the
+port onto the chain, that tie net keeps its loads and the name ``scan_out[0]``, and ``write_verilog``
+writes the name unescaped. In the netlist the tie cell and the last flop of chain 0 therefore both
+drive the port bit and those data inputs, while the database itself is correct. In Icarus each 1
+shifted out of chain 0 reads as unknown, and in Verilator the latency run gave a wrong scale 0 in the
+first view. With the net renamed to ``scan_out_0_tie`` in a copy of each partition database, every
+chain and the latency run pass. The scan stitch must give such a net a name of its own before the
+final netlists are written.
+
+Each fault target failed its check as intended.
+
+========================== ====================================================== ============
+Target                     Outcome                                                Time
+========================== ====================================================== ============
+``scan-sim-fault``         chain 3 measured at 984 flops against 985, no longer   92 s
+``psu_slice``              inverted
+``scan-sim-fault``         chain 3 measured at 818 flops against 819              75 s
+``psu_cache``
+``scan-sim-fault``         chain 43 measured at 1,261 flops against 1,262         17 min
+``psu_top``
+``xcheck-netlist-fault``   ``beat_valid`` unknown in all 17 cycles                9 s
+``psu_slice``
+``xcheck-netlist-fault``   ``lk_credit`` unknown in all 17 cycles                 10 s
+``psu_cache``
+``xcheck-netlist-fault``   ``attr_req_valid`` unknown in all 17 cycles            55 s
+``psu_top``
+``latency-netlist-fault``  35 cycles against a limit of 34                        42 s
+========================== ====================================================== ============
+
+Not run: any check on a netlist with a clock tree, hold buffers, fill or routing, since none of the
+levels had a final netlist. The cell models have no delays, so none of the three checks says anything
+about timing, and the scan check does not show that the chains meet hold at the fast corner.

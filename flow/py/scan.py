@@ -71,6 +71,10 @@ def release_port(block, bterm):
     bterm.disconnect()
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     if loads or len(net.getBTerms()) > 0:
+        # A tie net that synthesis shared with other loads keeps the port's
+        # name, and write_verilog would join it to the port again.
+        if net.getName() == bterm.getName():
+            net.rename(bterm.getName().replace("[", "_").replace("]", "") + "_tie")
         return
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()
