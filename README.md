@@ -19,15 +19,15 @@ The design is **not signed off**. The cache partition has a routed database and 
 of `signoff`, which ends SIGNOFF FAIL with 24 checks passed and setup (-0.052 ns), slew and IR drop
 (1.32% against 1%) failing. These are rows of `signoff/pending`. The slice partition is placed and
 globally routed, but its detailed route has not converged, and the top is placed and globally routed
-only as a check of its spine, so neither has a full sign-off run. Flat timing, the scan shift
-simulation, the netlist four-state check and the netlist hit latency exist as scripts but have not run
-on final netlists. RTL freeze is not declared.
+only as a check of its spine, so neither has a full sign-off run. The scan shift simulation, the netlist four-state check and the netlist hit latency
+have run on placed netlists only (every chain passes, no control output unknown, 35 cycles), and flat
+timing has run on placed netlists without parasitics only. RTL freeze is not declared.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache: -0.052 ns setup at SS, -0.0001 ns hold at FF, extracted; slice: -0.012 ns at global route; top: +0.006 ns placed | cache sign-off run (098238d), run table |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
-| Hit latency | at most 48 cycles | 35 cycles (RTL); netlist not measured | testbench `workload` |
+| Hit latency | at most 48 cycles | 35 cycles (RTL and placed netlists) | testbench `workload`, `make latency-netlist` on placed netlists (0c8188c) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
 | SLVT share | at most 25% at every level | 0.7% cache (routed), 1.0% slice (global route), 0.1% top (placed) | flow summaries |
 | Starting utilization | 54% slice, 52% cache | 53.9%, 51.9% | floorplan |
