@@ -54,6 +54,20 @@ TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(SYNTH_VT))
 RTL_FILES := $(shell $(PYTHON) flow/py/rtl_files.py $(DESIGN_JSON) flow/cells)
 ABC_SCRIPT := flow/yosys/abc_delay.script
 
+# Cells that synthesis may not use but repair may: the stronger scan flops,
+# since the SDFHx1 that scan stitching gives has a weak QN (0.21 ns of slew
+# at fanout 15), and for hold repair only the delay cells, which give about
+# 35 ps at the fast corner in the area of 1.4 BUFx2 (13 ps).
+REPAIR_CELLS ?= SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*
+HOLD_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+FANOUT_TREE_MIN ?= 256
+FANOUT_TREE_GROUP ?= 24
+FANOUT_TREE_LEAF ?= BUFx4f_ASAP7_75t_L
+FANOUT_TREE_TRUNK ?= BUFx8_ASAP7_75t_L
+
+# M5 strap pitch over SRAMs, each net
+SRAM_STRAP_PITCH ?= 2.16
+
 # stamps, with each stage's settings as name=value words
 STAMP = $(PYTHON) flow/py/stamp.py
 values = $(foreach name,$(1),$(name)=$(subst $(eval) ,:,$(strip $($(name)))))
@@ -61,9 +75,9 @@ values = $(foreach name,$(1),$(name)=$(subst $(eval) ,:,$(strip $($(name)))))
 SYNTH_VARS := TOP SYNTH_VT SYNTH_KEEP SYNTH_BLACKBOXES SYNTH_DELAY_PS DONT_USE RTL_DEFINES RTL_INCLUDES MACROS SYNTH_MACROS
 OUTLINE_VARS := TOP VT_TAGS MACROS CORE_UTILIZATION ASPECT_RATIO DIE_WIDTH DIE_HEIGHT CORE_MARGIN \
   MACRO_ARRANGEMENT MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO TOP_WEST TOP_EAST TOP_SPINE TOP_CHANNEL TOP_ATTR_STRIP
-FLOORPLAN_VARS := PIN_TABLE MACRO_HALO MACRO_PIN_HALO MACRO_ORIENTS PDN_SCRIPT
+FLOORPLAN_VARS := PIN_TABLE MACRO_HALO MACRO_PIN_HALO MACRO_ORIENTS PDN_SCRIPT SRAM_STRAP_PITCH
 PLACE_VARS := THREADS SDC PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX DONT_USE
-REPAIR_VARS := SETUP_MARGIN REPAIR_TNS SLVT_MAX_PCT
+REPAIR_VARS := SETUP_MARGIN REPAIR_TNS SLVT_MAX_PCT REPAIR_CELLS FANOUT_TREE_MIN FANOUT_TREE_GROUP FANOUT_TREE_LEAF FANOUT_TREE_TRUNK
 
 $(BUILD)/reports $(BUILD)/logs $(KIT):
 	mkdir -p $@
@@ -121,7 +135,7 @@ $(BUILD)/place.sha: $(BUILD)/2_floorplan.odb FORCE
 	  --values "$(call values,$(PLACE_VARS))"
 
 $(BUILD)/repair.sha: $(BUILD)/3_3_place_gp.odb FORCE
-	@$(STAMP) $@ --prev $(BUILD)/place.sha --files flow/scripts/place.tcl flow/scripts/place_report.tcl \
+	@$(STAMP) $@ --prev $(BUILD)/place.sha --files flow/scripts/place.tcl flow/scripts/fanout_tree.tcl flow/scripts/place_report.tcl \
 	  flow/py/spine.py --values "$(call values,$(REPAIR_VARS))"
 
 $(BUILD)/3_1_place_open.odb: $(BUILD)/place.sha

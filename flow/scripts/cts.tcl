@@ -4,6 +4,7 @@ read_db $build/3_place.odb
 source flow/scripts/sdc_check.tcl
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells $::env(REPAIR_CELLS)]
 source flow/scripts/backend_report.tcl
 
 # Clock wires are estimated as M5, where global routing puts them. The
@@ -359,7 +360,9 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Hold is repaired with scan_en released, so that the chains of shift mode
 # get their buffers too. Setup of shift mode has ten times the period.
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

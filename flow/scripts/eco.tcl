@@ -7,6 +7,7 @@ source flow/scripts/backend_report.tcl
 source $::env(PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells $::env(REPAIR_CELLS)]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 
@@ -40,7 +41,9 @@ if {$::env(ECO_REPAIR)} {
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap
   unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
 
   # only new and resized cells move

@@ -14,8 +14,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins are M4 bars across the macro, joined to the M5 straps above
+# SRAM supply pins are M4 bars across the macro, joined to M5 straps of
+# their own above it, closer than the core's: with only the core's 5.4 um
+# pitch, a 5.5 um wide tag SRAM met one strap of each net, and the cache
+# partition read 1.32% of drop there against 1%.
 if {[llength $macro_masters] > 0} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_STRAP_PITCH) -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }

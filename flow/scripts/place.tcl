@@ -3,10 +3,14 @@ read_db $build/3_3_place_gp.odb
 source flow/scripts/sdc_check.tcl
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells $::env(REPAIR_CELLS)]
 estimate_parasitics -placement
 
-# port buffers, then slew, capacitance and fanout
+# port buffers, trees for the high-fanout nets, then slew, capacitance and fanout
 buffer_ports
+source flow/scripts/fanout_tree.tcl
+fanout_tree_all
+estimate_parasitics -placement
 repair_design
 detailed_placement
 

@@ -9,12 +9,18 @@ if {$step eq "global"} {
   source $::env(PLATFORM)/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE)
+  unset_dont_use [get_lib_cells $::env(REPAIR_CELLS)]
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   source flow/scripts/backend_report.tcl
 
   # global route
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+  # Lower layers can be kept freer for pin access: a pair of layer and
+  # adjustment each, after the common value.
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
   estimate_parasitics -global_routing
   stage_summary 5_1_grt_before_repair
@@ -32,7 +38,9 @@ if {$step eq "global"} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
   unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose

@@ -36,7 +36,13 @@ SDC = constraints/psu_slice_func.sdc
 SCAN_CHAINS = 8
 SCAN_CHAIN_MAX = 1500
 SLVT_MAX_PCT = 25
-PLACE_DENSITY = 0.70
+# Run 8 at 0.70 packed the logic below the SRAMs and did not converge in
+# detailed routing (21,793 markers after the first pass, spread M2 to M6).
+PLACE_DENSITY = 0.65
 UTILIZATION_MAX = 75
 SETUP_MARGIN = 0
 REPAIR_TNS = 100
+
+# routing: M2 and M3 kept freer at global route for pin access, where run 8's
+# detailed route had most of its markers (eolKeepOut and shorts on M2)
+GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.15
