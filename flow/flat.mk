@@ -33,16 +33,60 @@ flat-timing-dev-estimate:
 	  --spef $(level)=$(FLAT_ESTIMATE)/$(level).spef) $(FLAT_ARGS)
 
 # Each case must fail with its own exit code: 1 for a period of 600 ps, which
-# paths and crossings miss, and 2 for a missing SPEF. The empty SPEF files only
-# stand in for inputs that are present, since a missing input stops the run
-# before sta reads any.
+# paths and crossings miss, 2 for a missing SPEF, and 1 for u_slice0 clocked
+# 100 ps after the top. The empty SPEF files only stand in for inputs that are
+# present, since a missing input stops the run before sta reads any.
 FLAT_NEGATIVE := $(FLAT_OUT)/negative
 
 $(FLAT_DEV)/psu_top.v:
 	$(FLAT) dev-netlists --out $(FLAT_DEV)
 
-flat-timing-negative: $(FLAT_DEV)/psu_top.v
-	mkdir -p $(FLAT_NEGATIVE)
+$(FLAT_NEGATIVE):
+	mkdir -p $@
+
+# Appended to the top's SDC. The placed netlists have no tree, so every arc of
+# the clock network is set to zero delay first, and then the arcs into u_slice0
+# to 100 ps. All arcs are found before any is set, because each setting
+# restarts the clock network search, and they are set one edge at a time,
+# because set_assigned_delay scans every edge of the driver for each load.
+define FLAT_TREE_FAULT
+
+# clock tree fault for the negative case
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] 1
+}
+set arcs {}
+set drivers [get_ports clk]
+while {[llength $drivers]} {
+  set next {}
+  foreach from $drivers {
+    set name [get_full_name $from]
+    foreach edge [get_timing_edges -from $from] {
+      set to [get_property $edge to_pin]
+      set to_name [get_full_name $to]
+      if {$to_name eq $name || [sta::timing_role_is_check [$edge role]] || ![sta::is_clock $to]} continue
+      set delay 0
+      if {[string match u_slice0/* $to_name] && ![string match u_slice0/* $name]} {
+        set delay [sta::time_ui_sta 100]
+      }
+      lappend arcs $edge $delay
+      if {![dict exists $sinks $to_name]} {
+        lappend next $to
+      }
+    }
+  }
+  set drivers [lsort -unique $next]
+}
+foreach {edge delay} $arcs {
+  foreach arc [$edge timing_arcs] {
+    sta::set_arc_delay $edge $arc [sta::cmd_scene] min_max $delay
+  }
+}
+endef
+unexport FLAT_TREE_FAULT
+
+flat-timing-negative: $(FLAT_DEV)/psu_top.v | $(FLAT_NEGATIVE)
 	sed 's/-period 1176 /-period 600 /' constraints/psu_top_func.sdc > $(FLAT_NEGATIVE)/psu_top_func_600.sdc
 	grep -q -- '-period 600 ' $(FLAT_NEGATIVE)/psu_top_func_600.sdc
 	status=0; $(FLAT) --out $(FLAT_NEGATIVE)/period $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
@@ -57,3 +101,12 @@ flat-timing-negative: $(FLAT_DEV)/psu_top.v
 	  echo "missing SPEF: exit $$status"; test $$status -eq 2
 	test "$$(grep -c '^FAILED: missing input' $(FLAT_NEGATIVE)/spef/summary.txt)" -eq 1
 	grep -F "FAILED: missing input $(FLAT_NEGATIVE)/absent.spef" $(FLAT_NEGATIVE)/spef/summary.txt
+	$(file >$(FLAT_NEGATIVE)/tree_fault.tcl,$(value FLAT_TREE_FAULT))
+	cat constraints/psu_top_func.sdc $(FLAT_NEGATIVE)/tree_fault.tcl > $(FLAT_NEGATIVE)/psu_top_func_tree.sdc
+	status=0; $(FLAT) --out $(FLAT_NEGATIVE)/tree $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
+	  --corners slow --modes func --sdc func=$(FLAT_NEGATIVE)/psu_top_func_tree.sdc || status=$$?; \
+	  echo "u_slice0 clocked 100 ps late: exit $$status"; test $$status -eq 1
+	grep -E "^flat timing: FAIL" $(FLAT_NEGATIVE)/tree/summary.txt
+	test "$$(grep -c '^FAILED: slow func: .* registers clocked' $(FLAT_NEGATIVE)/tree/summary.txt)" -eq 1
+	grep -E "^FAILED: slow func: u_slice0 registers clocked \+100\.0 ps from the top's mean, limit 30 ps$$" \
+	  $(FLAT_NEGATIVE)/tree/summary.txt

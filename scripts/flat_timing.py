@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import shutil
@@ -11,6 +12,7 @@ from pathlib import Path
 
 TOP = "psu_top"
 PARTITIONS = {"psu_slice": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"], "psu_cache": ["u_cache"]}
+SRAMS = {"psu_slice": 3, "psu_cache": 4}
 LEVELS = [TOP, *PARTITIONS]
 CORNERS = ["slow", "fast"]
 MODES = ["func", "shift"]
@@ -24,6 +26,10 @@ PLACED = {
 BLACK_BOXES_ALLOWED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 PASSED, FAILED, BROKEN = 0, 1, 2
+
+
+class Skipped(Exception):
+    pass
 
 
 class Broken(Exception):
@@ -49,6 +55,8 @@ def number(text, what):
 
 # inputs
 
+SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+
 def level_inputs(args):
     netlists = pairs(args.netlist, "--netlist")
     spefs = pairs(args.spef, "--spef")
@@ -57,7 +65,8 @@ def level_inputs(args):
         if args.source == "signoff":
             folder = Path(args.signoff_out) / level
             netlist = folder / "layout" / "final.v"
-            spef = {corner: folder / "parasitics" / f"{corner}.spef" for corner in CORNERS}
+            # sign-off names its extractions by the corners' Liberty names
+            spef = {corner: folder / "parasitics" / f"{SIGNOFF_CORNER[corner]}.spef" for corner in CORNERS}
         else:
             netlist = Path("build") / level / "6_final.v"
             spef = {corner: Path("build") / level / "6_final.spef" for corner in CORNERS}
@@ -280,6 +289,77 @@ def port_groups(rows, run):
     return groups
 
 
+# clock tree
+
+def arrival_stats(values):
+    return {"sinks": len(values), "min": min(values), "mean": sum(values) / len(values), "max": max(values),
+            "skew": max(values) - min(values)}
+
+
+def read_tree(out, run, limit):
+    path = out / "clock_sinks.tsv"
+    if not path.exists():
+        raise Broken(f"{path} missing")
+    arrivals = {}
+    missing = []
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[1] not in ("register", "sram", "clock_pin") \
+                or (fields[0] != "top" and fields[0] not in run["instance"]):
+            raise Broken(f"{path}: unparsed line {line!r}")
+        group, kind, pin, early, late = fields
+        early = number(early, f"{path} arrival of {pin}")
+        late = number(late, f"{path} arrival of {pin}")
+        if not (math.isfinite(early) and math.isfinite(late)):
+            missing.append(pin)
+            continue
+        arrivals.setdefault((group, kind), []).append((early + late) / 2)
+    if missing:
+        raise Broken(f"{path}: {len(missing)} clock sinks without an arrival, first {missing[0]}")
+
+    if not arrivals.get(("top", "register")):
+        raise Broken(f"{path}: no register of the top")
+    if ("top", "clock_pin") in arrivals:
+        raise Broken(f"{path}: a clock pin recorded for the top")
+    for inst, level in run["instance"].items():
+        if not arrivals.get((inst, "register")):
+            raise Broken(f"{path}: no register in {inst}")
+        if not arrivals.get((inst, "clock_pin")):
+            raise Broken(f"{path}: no clock pin found on {inst}")
+        srams = len(arrivals.get((inst, "sram"), []))
+        if srams != SRAMS[level]:
+            raise Broken(f"{path}: {srams} SRAM clock pins in {inst}, expected {SRAMS[level]}")
+
+    top = arrival_stats(arrivals[("top", "register")])
+    rows = [{"group": "top", "kind": "register", **top, "offset": None, "pin": None, "over": False}]
+    for inst in run["instance"]:
+        pin = arrival_stats(arrivals[(inst, "clock_pin")])["mean"]
+        for kind in ("register", "sram"):
+            stats = arrival_stats(arrivals[(inst, kind)])
+            offset = stats["mean"] - top["mean"]
+            rows.append({"group": inst, "kind": kind, **stats, "offset": offset, "pin": pin,
+                         "over": kind == "register" and abs(offset) > limit})
+    chip = arrival_stats([value for (group, kind), values in arrivals.items() if kind != "clock_pin"
+                          for value in values])
+    return {"rows": rows, "chip": chip, "limit": limit}
+
+
+def tree_table(tree):
+    header = ["Group", "Sinks", "Clock pin", "Min", "Mean", "Max", "Skew", "Mean - top", "Check"]
+    rows = []
+    for row in tree["rows"]:
+        check = "-"
+        if row["group"] != "top" and row["kind"] == "register":
+            check = f"over {tree['limit']:g}" if row["over"] else "pass"
+        label = f"{row['group']} {'registers' if row['kind'] == 'register' else 'SRAMs'}"
+        rows.append([label, row["sinks"], ps(row["pin"]), ps(row["min"]), ps(row["mean"]), ps(row["max"]),
+                     ps(row["skew"]), ps(row["offset"], True), check])
+    chip = tree["chip"]
+    rows.append(["all sinks", chip["sinks"], "n/a", ps(chip["min"]), ps(chip["mean"]), ps(chip["max"]),
+                 ps(chip["skew"]), "n/a", "-"])
+    return header, rows
+
+
 # output
 
 def ps(value, sign=False):
@@ -299,8 +379,17 @@ def rst_table(header, rows):
 
 def development_note(args):
     wires = "without parasitics" if args.no_parasitics else "on the SPEF named below, not on the final extraction"
-    return (f"This is a development run {wires}, with {args.clocks} clocks. "
+    note = (f"This is a development run {wires}, with {args.clocks} clocks. "
             "Its figures are not flat timing of the final layout.")
+    if args.clocks == "ideal":
+        note += (" The clock tree tables give the arrivals of the clock network as netlisted, "
+                 "which the ideal path checks do not use.")
+    return note
+
+
+def tree_title(corner, mode, limit):
+    return (f"Clock tree, {corner} corner, {mode} mode (ps, each sink at the mean of its early and late arrival, "
+            f"partition registers within {limit:g} of the top's mean)")
 
 
 def describe_inputs(args, inputs, sdcs):
@@ -327,7 +416,7 @@ def describe_inputs(args, inputs, sdcs):
     return lines
 
 
-def write_outputs(args, inputs, sdcs, results, failures, verdict):
+def write_outputs(args, inputs, sdcs, results, failures, verdict, skipped=()):
     out = Path(args.out)
     text = [f"flat timing of {TOP}: {verdict}", ""]
     if args.dev:
@@ -384,6 +473,10 @@ def write_outputs(args, inputs, sdcs, results, failures, verdict):
                  *rst_table(group_header, rows), ""]
 
     for (corner, mode), result in results.items():
+        if result["tree"]:
+            text += [tree_title(corner, mode, args.tree_limit), *rst_table(*tree_table(result["tree"])), ""]
+
+    for (corner, mode), result in results.items():
         text.append(f"Worst paths, {corner} {mode} ({result['warnings']} sta warnings besides Liberty notes, "
                     f"in {result['folder']}/sta.log)")
         for side, label in (("max", "setup"), ("min", "hold")):
@@ -404,6 +497,8 @@ def write_outputs(args, inputs, sdcs, results, failures, verdict):
     not_run = [f"{corner} {mode}" for corner in args.corners for mode in args.modes if (corner, mode) not in results]
     if not_run:
         text.append("Not run or not read: " + ", ".join(not_run))
+    for note in skipped:
+        text.append(f"SKIPPED: {note}")
     for failure in failures:
         text.append(f"FAILED: {failure}")
     text.append(f"flat timing: {verdict}")
@@ -420,6 +515,10 @@ def write_outputs(args, inputs, sdcs, results, failures, verdict):
     if binding in group_tables:
         rst += ["Crossings by port group at the slow corner in ``func`` (ps, worst over all copies):", ""]
         rst += rst_table(group_header, group_tables[binding]) + [""]
+    for (corner, mode), result in results.items():
+        if mode == "func" and result["tree"]:
+            rst += [tree_title(corner, f"``{mode}``", args.tree_limit) + ":", ""]
+            rst += rst_table(*tree_table(result["tree"])) + [""]
     worst = []
     for (corner, mode), result in results.items():
         for side, label in (("max", "setup"), ("min", "hold")):
@@ -484,6 +583,11 @@ def main():
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--no-parasitics", action="store_true", help="development run that reads no SPEF")
     parser.add_argument("--dev", action="store_true", help="development run on placement estimates")
+    # Sign-off holds ASAP7 registers on port paths within 5% of the period or
+    # 30 ps of the mean clock arrival (the sign-off command's timing help,
+    # clocks). The default is the tighter 30 ps.
+    parser.add_argument("--tree-limit", type=float, default=30.0,
+                        help="largest difference in ps between a partition's mean register arrival and the top's")
     parser.add_argument("--paths", type=int, default=5)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one sta session")
     parser.add_argument("--sta", default="sta")
@@ -530,6 +634,7 @@ def run(args):
     missing += [lib for corner in args.corners for lib in (args.libs_slow if corner == "slow" else args.libs_fast)
                 if not Path(lib).exists()]
     results = {}
+    skipped_notes = []
     failures = []
     if missing:
         failures = [f"missing input {path}" for path in dict.fromkeys(missing)]
@@ -575,14 +680,43 @@ def run(args):
                                 f"hold violations")
             if flagged:
                 failures.append(f"{corner} {mode}: {flagged} partition crossings over the period or a budget")
+
+            # tree check
+            # In shift mode OpenSTA passes no edge through an ICG whose SE is
+            # held at 1, so three quarters of the sinks have no arrival there.
+            # The tree is the same in both modes and is checked in func only.
+            try:
+                if mode != "func":
+                    raise Skipped(f"{corner} {mode}: clock tree check not run in shift mode, "
+                                  "where OpenSTA stops the clock at every clock gate with SE held at 1")
+                result["tree"] = read_tree(folder, run, args.tree_limit)
+            except Skipped as note:
+                result["tree"] = None
+                skipped_notes.append(str(note))
+                tree = "tree check in func only"
+            except Broken as problem:
+                result["tree"] = None
+                failures.append(f"{corner} {mode}: clock tree check could not run: {problem}")
+                broken = True
+                tree = "no tree check"
+            else:
+                for row in result["tree"]["rows"]:
+                    if row["over"]:
+                        failures.append(f"{corner} {mode}: {row['group']} registers clocked {row['offset']:+.1f} ps "
+                                        f"from the top's mean, limit {args.tree_limit:g} ps")
+                chip = result["tree"]["chip"]
+                tree = f"clock skew {chip['skew']:.1f} ps over {chip['sinks']} sinks"
             print(f"  {corner} {mode}: setup {run['worst_slack_max']:+.1f} ps ({run['violations_max']} viol.), "
                   f"hold {run['worst_slack_min']:+.1f} ps ({run['violations_min']} viol.), "
-                  f"{flagged} crossings flagged, {usage['seconds']:.0f} s, {usage['max_rss_mb']:.0f} MB", flush=True)
+                  f"{flagged} crossings flagged, {tree}, {usage['seconds']:.0f} s, {usage['max_rss_mb']:.0f} MB",
+                  flush=True)
 
     verdict = "FAIL" if failures else "PASS"
     if verdict == "PASS" and args.dev:
         verdict = "PASS (development run, not flat timing of the final layout)"
-    write_outputs(args, inputs, sdcs, results, failures, verdict)
+    write_outputs(args, inputs, sdcs, results, failures, verdict, skipped_notes)
+    for note in skipped_notes:
+        print(f"SKIPPED: {note}")
     for failure in failures:
         print(f"FAILED: {failure}", file=sys.stderr)
     print(f"flat timing: {verdict} (summary: {out / 'summary.txt'}, {out / 'summary.rst'})")

@@ -62,7 +62,8 @@ record clocks $::env(FLAT_CLOCKS)
 
 # The top's SDC derates no SRAM, because at the top the SRAMs are inside the
 # partition views. Flat, they are read as cells, so the partitions' 10% goes on here.
-foreach macro {fakeram7_64x256 fakeram7_64x21} {
+set macros {fakeram7_64x256 fakeram7_64x21}
+foreach macro $macros {
   set cells [get_lib_cells -quiet */$macro]
   if {![llength $cells]} {
     error "no Liberty cell $macro"
@@ -169,6 +170,24 @@ proc worst_at {pins side} {
   return [list $arrival $slack]
 }
 
+# Clock arrival at every register and SRAM clock pin, by instance. With ideal
+# clocks the arrivals are still those of the clock network as netlisted, which
+# the path checks above do not use.
+set sinks [open $out/clock_sinks.tsv w]
+foreach pin $registers {
+  set name [get_full_name $pin]
+  set group [lindex [split $name /] 0]
+  if {![dict exists $instances $group]} {
+    set group top
+  }
+  set kind register
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+    set kind sram
+  }
+  puts $sinks [join [list $group $kind $name [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise]] "\t"]
+}
+
 # Each crossing is timed at the leaf pins next to the partition pin on the
 # inside: the loads of an input, the driver of an output. The wire of the
 # crossing net is therefore counted outside the partition.
@@ -196,12 +215,17 @@ dict for {inst cell} $instances {
     }
     if {[sta::is_clock [lindex $inside 0]]} {
       puts $crossings [join [list $inst $port $direction clock] "\t"]
+      foreach leaf $inside {
+        puts $sinks [join [list $inst clock_pin [get_full_name $leaf] [get_property $leaf arrival_min_rise] \
+          [get_property $leaf arrival_max_rise]] "\t"]
+      }
       continue
     }
     puts $crossings [join [concat [list $inst $port $direction timed] [worst_at $inside max] [worst_at $inside min]] "\t"]
   }
 }
 close $crossings
+close $sinks
 
 record memory_bytes [sta::memory_usage]
 record complete 1

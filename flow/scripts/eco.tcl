@@ -23,26 +23,112 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# repairs
-# Repair on the routed database is switched off by ECO_REPAIR = 0. With an
-# incremental global route open, the resizer stops on the routed nets
-# (RSZ-0074), and without one the new nets get no guides.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-estimate_parasitics -placement
-stage_summary 5_3_eco_before
-if {$::env(ECO_REPAIR)} {
-  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
-  global_route -start_incremental
-  set before {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+# Extraction rewrites every wire of the database it runs on and drops the
+# router's patches, so a written copy is extracted in a second session. The
+# timer sees the wires only once the SPEF is read back, at each corner.
+proc read_extraction {odb spef} {
+  global corners
+  exec $::env(OPENROAD) -no_init -exit << "set_thread_count $::env(THREADS)
+read_db $odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $spef
+" >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $spef
   }
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# The resizer updates no parasitics on a net it has split or made here,
+# where the timer works from the read SPEF. A split net would keep the wire
+# of loads it has lost and time too slow, which hides hold misses, so every
+# net whose pins changed gets an estimate in place of its extraction.
+proc estimate_changed_nets {} {
+  global block connections
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} {
+      continue
+    }
+    set sta_net [sta::find_net $name]
+    if {$sta_net ne "NULL"} {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+}
+
+proc slew_violations {stage} {
+  report_check_types -max_slew -violators > $::reports/${stage}_slew.txt
+  return [sta::max_slew_violation_count]
+}
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+if {$::env(ECO_REPAIR)} {
+  write_db $build/5_3_eco_before.odb
+  read_extraction $build/5_3_eco_before.odb $build/5_3_eco_before.spef
+  file delete $build/5_3_eco_before.odb $build/5_3_eco_before.spef
+  puts "eco: [slew_violations 5_3_eco_before] pins over max slew before the repairs"
+  stage_summary 5_3_eco_before
+
+  # cells and connections before the repairs
+  set before {}
+  set status {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+  }
+
+  # repairs
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  # No parasitics source is set yet, so repair_design warns (EST-0027) and
+  # keeps the read SPEF on every net. Rerouting moved slews by up to 1%, so
+  # it repairs with a margin.
+  repair_design -slew_margin 5
+  estimate_changed_nets
+  # On a routed block repair_timing switches to routed parasitics and builds
+  # its buffer trees from the global routes. Those come from the guides that
+  # the router saved, which do not reach every pin (RSZ-0074), so setup
+  # repair resizes and does not buffer.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap -skip_buffering
+  estimate_changed_nets
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  estimate_changed_nets
+
+  # hold endpoints that repair_timing left (RSZ-0064)
+  set delay_cell [get_name [lindex [get_lib_cells [lindex $::env(HOLD_CELLS) 0]] 0]]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+    lappend endpoints [$path pin] [expr {[$path slack] / 1e-9}]
+  }
+  foreach {pin slack} $endpoints {
+    puts [format "eco: %s ahead of %s, hold slack %.4f ns" $delay_cell [get_full_name $pin] $slack]
+    insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name hold_eco -net_name hold_eco_net
+  }
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
 
@@ -57,34 +143,64 @@ if {$::env(ECO_REPAIR)} {
   }
   detailed_placement
   foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [dict get $status [$inst getName]]
   }
   check_placement -verbose
 
-  # wires of every net on a new, resized or moved cell go
+  # wires of every net whose pins changed or moved go
   set touched {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set touched [$net getName] $net
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $place} {
+        dict set touched $name $net
+        break
       }
     }
   }
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: [dict size $touched] nets to route again"
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  puts "eco: $added cells added, [dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
   global_connect
 
   # detailed route of the changed nets
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  # The router can stop on a pin of an untouched net that has lost its
+  # access point beside a moved cell (DRT-1231). That net's wire is removed
+  # and the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+        -save_guide_updates -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wire of [$net getName] removed, pin $pin has no access point"
+      }
+    }
+  }
   set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $build/reports/5_3_eco_drc.rpt]]]
   puts "route: $violations violations"
   check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
@@ -94,5 +210,6 @@ if {$::env(ECO_REPAIR)} {
 }
 write_db $build/5_3_eco.odb
 
-estimate_parasitics -placement
+read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+puts "eco: [slew_violations 5_3_eco] pins over max slew"
 stage_summary 5_3_eco

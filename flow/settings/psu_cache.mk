@@ -40,3 +40,7 @@ PLACE_DENSITY = 0.70
 UTILIZATION_MAX = 75
 SETUP_MARGIN = 0
 REPAIR_TNS = 5
+
+# ECO on the routed database, on extracted wires: the global route estimate
+# left -0.032 ns of setup at the slow corner
+ECO_REPAIR = 1
