@@ -21,7 +21,13 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+  # GRT_ALLOW_CONGESTION = 1 leaves a small overflow to the detailed router
+  # and reports it, where the stage would otherwise stop.
+  set grt_args {}
+  if {$::env(GRT_ALLOW_CONGESTION)} {
+    lappend grt_args -allow_congestion
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$grt_args
   estimate_parasitics -global_routing
   stage_summary 5_1_grt_before_repair
 

@@ -60,3 +60,9 @@ SIGNAL_LAYERS = M2-M7
 # finishing: the partitions' own layouts take the place of their abstracts
 GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/6_final.gds)
+
+# The clock tree's hold repair added about 10,000 delay cells (gated and
+# ungated registers of the top up to 150 ps apart at the fast corner), and
+# global routing then ended with 286 overflowed edges, at most 13 on one
+# edge, which are left to the detailed router.
+GRT_ALLOW_CONGESTION = 1
