@@ -78,9 +78,22 @@ cells and then with them if slack is still negative. Hold is repaired with ``sca
 its case analysis, because the scan inputs of the ASAP7 scan flops are timed in both modes and the
 chains need hold buffers at the fast corner. The repair margins are settings.
 
-``scan_en`` is held by case analysis in ``func``, and placement repair left it unbuffered, one net of
-about 8,000 pins. The clock tree stage buffers it first with the case released (373 buffers in the
-slice).
+Hold repair may use the HB delay cells (``HOLD_CELLS``), which synthesis and the other repairs may
+not. HB4xp67 gives about 35 ps at the fast corner in the area of 1.4 BUFx2, which gives 13 ps. The
+worst hold paths of the slice end at the SRAM write data, where the SRAM view asks 55 ps of hold, and
+with the delay cells the slice needed 3,769 cells after the tree in place of 6,454. Every repair may also upsize the scan
+flops to SDFHx2 to SDFHx4 (``REPAIR_CELLS``), since the SDFHx1 that scan stitching gives has a weak
+output.
+
+High-fanout nets
+~~~~~~~~~~~~~~~~
+
+Before placement repair, every signal net with more than 256 loads (``FANOUT_TREE_MIN``), clock and
+tie-off nets aside, gets a balanced buffer tree (``flow/scripts/fanout_tree.tcl``). The loads are
+split in halves by location across the longer side of their box until a group has at most 24, each
+group gets a BUFx4f at its centre, and the buffers are grouped the same way under BUFx8 until the
+driver has at most 24 loads. repair_design alone had buffered the cache's reset net of about 2,500
+loads as a chain of 20 buffers, 1.17 ns long. ``scan_en`` gets its tree here as well.
 
 =========================== ============================ ============================================
 Setting                     Value                        Use
@@ -105,7 +118,9 @@ Setting                     Value                        Use
 ``GRT_HOLD_MARGIN``         5 ps                         hold repair on global route wires
 ``GRT_SLEW_MARGIN``         15%                          slew and capacitance margin of repair_design
 ``DRT_END_ITERATION``       64                           detailed route iterations
-``ECO_REPAIR``              0                            repair on the routed database
+``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
+``GRT_ALLOW_CONGESTION``    0 (top 1)                    overflow left to the detailed router
+``ECO_REPAIR``              0 (cache 1)                  repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                        setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                         hold margin of that repair
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL) fill
@@ -138,13 +153,21 @@ that the 518 wires can fan out onto M3 and M5 before the first cells.
 ECO stage
 ---------
 
-The last repairs run on the routed database (``flow/scripts/eco.tcl``, stage ``5_3_eco``). Wires are
-estimated from an incremental global route, and ``repair_design``, setup repair with a margin of
-``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released follow. Cells that existed
-before and kept their master are locked during legalisation, so only new and resized cells move. The
-wires of every net on a new, resized or moved cell are removed, and the incremental global route and
-a detailed route connect them again. The margin covers the difference between the global route
-estimate and the sign-off extraction, which was 31 ps at the slow corner on the cache partition.
+The last repairs run on the routed database (``flow/scripts/eco.tcl``, stage ``5_3_eco``) on
+extracted wires. A written copy of the database is extracted in a second session, because
+``extract_parasitics`` rewrites the wires of the database that it runs on, and the SPEF is read back
+at both corners, so the stage's figures equal sign-off's. ``repair_design`` runs with a 5% slew margin,
+setup repair with ``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released. Setup repair
+resizes, swaps pins and clones but does not buffer, because on a routed block the resizer builds its
+buffer trees from the router's saved guides, which miss pins (RSZ-0074). Every net whose pins changed
+gets a placement estimate in place of its extraction, since the resizer updates no parasitics there.
+Unchanged cells are locked during legalisation, the wires of changed nets are removed, and an
+incremental global route and a detailed route connect them again. A hold endpoint that repair leaves
+gets a delay cell of its own.
+
+The finish stage extracts the final database and reads the SPEF back at both corners before its
+reports, which were on pin loads alone before (the cache's clock mean read 0.205 ns there against
+0.267 ns at sign-off).
 
 The stage also renames a net that has a port's name but is not on that port. Scan stitching moves a
 chain output port from its tie-off to the last flop of the chain, and where synthesis had shared that
@@ -399,20 +422,19 @@ floorplan stage.
 Open items
 ----------
 
-- ``psu_slice`` has no final database. With its SRAMs on the track grid it routed past the pin access
-  step but stopped near 5,000 markers after eleven passes (run 7). Run 8, with a 6 um halo on the SRAM
-  pin edge, had 21,793 markers after its first pass and was still routing when the last records were
-  written.
-- ``psu_top`` has been placed and globally routed only as a check of the spine (no overflow), from the
-  views of the placed slice. Its clock branches have run once, with those views, which give the
-  slice clock pin the whole register load and so a branch delay of about 0.7 ns. The top's own
-  register tree has a mean arrival of 0.53 ns at SS, about twice a partition's.
-- The cache partition misses setup by 52 ps at SS after extraction, from the partition reset register
-  to the line counts, and its drop is 1.32% against 1%. Repair on the routed database stops with
-  RSZ-0074, so the ECO stage only renames nets for now.
-- Hold repair adds about 6,700 buffers to the slice, four times the plan's SRAM estimate. Most go to
-  scan inputs and input ports. The input registers of the view link are clocked about 23 ps after the
-  reference register of the port budgets at FF, against a minimum input delay of 0, and that alone costs
-  about 1,000 buffers in the south-west corner.
-- The flow's own extraction at the finish stage disagrees with the sign-off extraction by 180 ps of
-  setup slack on the cache partition, so only sign-off figures are used for timing decisions.
+- ``psu_top`` has no routed database. With the partitions' final views its own registers spread from
+  0.423 to 0.606 ns at SS, registers behind clock gates came up to 150 ps after ungated ones of the
+  same unit, and hold repair stopped at -0.115 ns after about 10,000 delay cells. The gated and
+  ungated groups of the top's tree must be balanced before the top is routed.
+- The top's global route estimate shows -1.8 ns of setup on the attribute data into the cache
+  partition, over a 77 fF wire: the attribute registers are not placed next to the cache's pins.
+- ``psu_slice`` misses setup by 6 ps and hold by 0.3 ps after extraction, and 16 pins exceed the slew
+  limit. Its ECO stage ran with repair off. Its register comparison with the RTL fails because
+  synthesis merges registers of equal value.
+- The cache's ECO stage found no net to route again, although its repairs split nets. The detailed
+  router and the sign-off routing check found nothing wrong, but the reason was not examined.
+- A detailed route of the slice takes up to 19 GB, and one was stopped by the out-of-memory killer
+  while other routes ran beside it.
+- Hold repair still adds about 4,100 cells to the slice. The input registers of the view link are
+  clocked about 23 ps after the reference register of the port budgets at FF, against a minimum input
+  delay of 0, and scan inputs need them too.

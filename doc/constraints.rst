@@ -144,7 +144,7 @@ because its SRAMs are inside the partition views, so the script puts the 10% der
 SDCs on the SRAM cells.
 
 The inputs are taken from the sign-off folder of each level (``build/signoff/LEVEL``), as
-``layout/final.v`` and ``parasitics/slow.spef`` or ``parasitics/fast.spef``. With ``FLAT_SOURCE=flow``
+``layout/final.v`` and ``parasitics/SS.spef`` or ``parasitics/FF.spef``. With ``FLAT_SOURCE=flow``
 they are ``6_final.v`` and ``6_final.spef`` of the build folders, where one extraction serves both
 corners. Every run writes ``build/flat/summary.txt`` and ``build/flat/summary.rst`` with the worst setup
 and hold slack, the TNS, the number of violating endpoints, the worst paths and the crossing check.
@@ -176,15 +176,28 @@ when the inside part exceeds that SDC's period less its budget, or when its hold
 Ports without a timed path, such as ``scan_en`` under case analysis and the unread ``lk_view`` of the
 cache partition, are listed and not flagged.
 
+Clock tree check
+~~~~~~~~~~~~~~~~
+
+Each func session also writes the early and late clock arrival at every register and SRAM clock
+pin, grouped as the top's own registers, each partition instance's registers and each instance's
+SRAMs. The summary gives for each group the number of sinks, the arrival at the partition's clock pin,
+the minimum, mean and maximum arrival (each sink at the mean of its early and late arrival) and the
+skew, and the same over the whole chip. A partition instance whose mean register arrival differs from
+the top's registers' mean by more than 30 ps fails the run, which is the limit of the sign-off
+command's clocks check for registers on port paths in ASAP7. The check is not run in shift mode: there
+OpenSTA passes no edge through a clock gate whose SE is held at 1, so most sinks have no arrival, and
+the tree is the same in both modes. A planted delay of 100 ps on the clock arcs into ``u_slice0`` must fail it.
+
 Failures
 ~~~~~~~~
 
 The run exits with 1 on any setup or hold violation or flagged crossing. It exits with 2 when it
 cannot judge: a missing netlist, SPEF, SDC or Liberty file, an error or a time-out of ``sta`` (one hour
 a session), a line of its reports that is not understood, a cell without a timing view other than tap
-and fill cells, or a net with loads but no parasitics. ``make flat-timing-negative`` runs two bad cases
-and requires exactly these codes: the top's ``func`` SDC with a period of 600 ps, and a missing slice
-SPEF.
+and fill cells, or a net with loads but no parasitics. ``make flat-timing-negative`` runs three bad cases
+and requires exactly these codes: the top's ``func`` SDC with a period of 600 ps, a missing slice
+SPEF, and one slice instance clocked 100 ps late.
 
 Development runs
 ~~~~~~~~~~~~~~~~

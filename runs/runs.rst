@@ -20,6 +20,12 @@ cache partition to GDS         psu_cache route      -0.021   n/a      +0.004   0
 cache sign-off run             psu_cache signoff    -0.052   -3.08    -0.0001  n/a        0      6,064      098238d
 top global route check         psu_top   place      +0.006   0.000    not run  0          n/a    not kept   098238d
 slice SRAM pin halo (run 8)    psu_slice grt        -0.012   n/a      +0.001   0          n/a    7,502      098238d
+slice delay cells (run 9)      psu_slice grt        -0.007   -0.034   +0.003   0          n/a    7,363      4132fb7
+slice sign-off run (run 9)     psu_slice signoff    -0.0064  -0.006   -0.00025 n/a        0      7,363      4132fb7
+cache reset tree               psu_cache route      -0.032   -2.765   +0.000   0          0      6,014      4132fb7
+cache ECO and sign-off         psu_cache signoff    +0.019   0.000    +0.0039  n/a        0      6,018      726c0c5
+top clock tree, final views    psu_top   cts        +0.017   0.000    -0.087   not run    n/a    6,547      726c0c5
+top global route, overflow     psu_top   grt        -1.818   -39.3    -0.140   286        n/a    6,547      de90798
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -27,10 +33,14 @@ markers. The cache partition routed clean from the same flow and was judged by t
 with setup, hold, slew and IR drop failing (record: routed cache partition). Its slack columns before
 the sign-off row are the global route estimates. The top global route check is a global route of the
 placed top with the old views, to measure the spine: no overflow on any layer, 11% of the tracks
-used and 724,910 um of wire. Run 8 of the slice, with a 6 um halo on the SRAM pin edge, was still in
-detailed routing when this table was written.
+used and 724,910 um of wire. Run 8 of the slice, with a 6 um halo on the SRAM pin edge, did not
+converge in detailed routing (26,851 markers in its second pass). Run 9, with delay cells for hold and
+a lower density, routed clean, and the cache partition's sign-off run after the ECO stage ended in
+SIGNOFF PASS (record: second pass to GDS). The top's global route row is its estimate before repair,
+with the partitions' final views, and its slack columns there are before repair.
 
 The detailed route of the slice stopped with DRT-0255 on the pins of two SRAMs, with 23,760 markers at
 70% of the first pass. Its record is in the back end document. The records of the other runs are in
-this folder: cache lookup timing, slice product unit, top beat buffers, placement of all levels and the
-routed cache partition.
+this folder: cache lookup timing, slice product unit, top beat buffers, placement of all levels, the
+routed cache partition and the second pass to GDS. The layout checks and gate-level results of the
+final partitions are the reports that the checks wrote (``*_layout_checks.txt``, ``gate/``).

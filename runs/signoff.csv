@@ -1,15 +1,29 @@
 name,figure,value
 psu_cache,bench_hit_latency_cycles,35
 psu_cache,bench_view_interval_cycles,3
-psu_cache,cell_area_um2,6063.75
+psu_cache,cell_area_um2,6018.43
 psu_cache,core_area_um2,11071
 psu_cache,die_area_um2,11530.2
 psu_cache,excepted_endpoints,0
 psu_cache,exceptions,2
-psu_cache,hold_slack_ns,-0.000135
+psu_cache,hold_slack_ns,0.003937
 psu_cache,period_ns,1.176
-psu_cache,power_mw,21.9413
-psu_cache,setup_slack_ns,-0.051999
+psu_cache,power_mw,22.0507
+psu_cache,setup_slack_ns,0.019192
 psu_cache,synth_cells,39501
 psu_cache,timed_endpoints,27208
-psu_cache,wire_length_um,241340
+psu_cache,wire_length_um,247936
+psu_slice,bench_hit_latency_cycles,35
+psu_slice,bench_view_interval_cycles,3
+psu_slice,cell_area_um2,7362.73
+psu_slice,core_area_um2,20195.6
+psu_slice,die_area_um2,20834.2
+psu_slice,excepted_endpoints,0
+psu_slice,exceptions,2
+psu_slice,hold_slack_ns,-0.000251
+psu_slice,period_ns,1.176
+psu_slice,power_mw,22.9736
+psu_slice,setup_slack_ns,-0.006395
+psu_slice,synth_cells,41971
+psu_slice,timed_endpoints,34196
+psu_slice,wire_length_um,382650

@@ -15,33 +15,62 @@ region and the east region.
 
 ## Status
 
-The design is **not signed off**. The cache partition has a routed database and GDS and one full run
-of `signoff`, which ends SIGNOFF FAIL with 24 checks passed and setup (-0.052 ns), slew and IR drop
-(1.32% against 1%) failing. These are rows of `signoff/pending`. The slice partition is placed and
-globally routed, but its detailed route has not converged, and the top is placed and globally routed
-only as a check of its spine, so neither has a full sign-off run. The scan shift simulation, the netlist four-state check and the netlist hit latency
-have run on placed netlists only (every chain passes, no control output unknown, 35 cycles), and flat
-timing has run on placed netlists without parasitics only. RTL freeze is not declared.
+The design is **not signed off**. Both partitions have a routed database and GDS and a full run of
+`signoff`. The cache partition is signed off: its full run on the final database after the ECO stage
+ends SIGNOFF PASS with 27 checks passed. The slice partition ends SIGNOFF FAIL with 24 checks passed, on
+setup (-0.0064 ns), hold (-0.00025 ns), slew (16 pins) and the register comparison with the RTL,
+which fails because synthesis merged registers of equal value. These are rows of `signoff/pending`.
+The top has been taken through its clock tree and global route with the partitions' final views,
+but its own registers are up to 0.18 ns apart and hold repair stopped at -0.115 ns, so it has no
+routed database, no GDS and no sign-off run, and flat timing on final layouts has not run. The layout
+checks, the scan shift simulation and the netlist four-state check pass on both final partitions.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache: -0.052 ns setup at SS, -0.0001 ns hold at FF, extracted; slice: -0.012 ns at global route; top: +0.006 ns placed | cache sign-off run (098238d), run table |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0064 ns setup, -0.00025 ns hold; top -0.087 ns hold after its clock tree | sign-off runs (726c0c5 cache, 4132fb7 slice), top clock tree (726c0c5) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
 | Hit latency | at most 48 cycles | 35 cycles (RTL and placed netlists) | testbench `workload`, `make latency-netlist` on placed netlists (0c8188c) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.7% cache (routed), 1.0% slice (global route), 0.1% top (placed) | flow summaries |
-| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9% | floorplan |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.23% slice (final), 0.1% top (clock tree) | layout checks, flow summary |
+| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.9% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,971 / 39,501 / 21,244 at synthesis, 42,763 routed cache | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | cache 1.32% (VDD), 1.19% (VSS) | cache sign-off run |
-| Spine routing | no global route overflow | 0 overflow, 11% of tracks | top global route check (098238d) |
-| Sign-off | SIGNOFF PASS at every level | cache FAIL (3 checks); slice and top not run in full | `signoff run` |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,971 / 39,501 / 21,244 at synthesis; 50,177 slice and 42,367 cache routed | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.58% (VDD), 0.33% (VSS); cache 0.41% (VDD), 0.45% (VSS) | sign-off runs |
+| Spine routing | no global route overflow | 0 overflow at 11% of tracks on the placed top; 286 overflowed edges after the top's clock tree | top global route check (098238d), top global route (de90798) |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (3 checks, 4132fb7); top not run | `signoff run` |
+
+Where the sign-off command does not measure a target, the project's own checks stand beside it:
+`make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
+shifted on the final netlist), `make xcheck-netlist` (no control output unknown after reset),
+`make latency-netlist` and `make flat-timing` (both levels flat, with the clock arrival of every
+partition's registers against the top's). Their reports for the final partitions are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit 23cb9df, the last change to `rtl/`. The runs of this pass called for
+changes to the flow only: the slice's register comparison needs synthesis to keep every register,
+and the top's hold misses need a better balanced clock tree. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The starting utilizations (54% for the slice, 52% for the cache) give these outlines, which can join
+the limits:
+
+| Level | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| `psu_slice` | 185.490 | 112.320 | 20,834 |
+| `psu_cache` | 107.298 | 107.460 | 11,530 |
+| `psu_top` (die) | 552.096 | 271.350 | 149,811 |
+
+![Routed slice partition](runs/psu_slice_routed.png)
+
+The routed slice partition, from run 9 (commit 4132fb7): the three plane SRAMs along the north edge,
+with their pin edges facing the two channels between them.
 
 ![Routed cache partition](runs/psu_cache_routed.png)
 
-The routed cache partition, from the sign-off run of commit 098238d: the four tag SRAMs at the
-centre, with their pin edges facing the channel between the columns.
+The routed cache partition after its ECO stage (commit 726c0c5): the four tag SRAMs at the centre,
+with their pin edges facing the channel between the columns.
 
 ## Use
 
