@@ -10,6 +10,10 @@ SYNTH_KEEP =
 SYNTH_BLACKBOXES =
 SYNTH_VT = L R
 SYNTH_DELAY_PS = 1000
+# Run 9's netlist merged registers of equal value (the sign bits of
+# short_value) and named the bits of register arrays after their first word,
+# so sign-off's comparison with the RTL found no partner for 193 registers.
+SYNTH_REGISTER_NAMES = 1
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # floorplan
@@ -46,3 +50,8 @@ REPAIR_TNS = 100
 # routing: M2 and M3 kept freer at global route for pin access, where run 8's
 # detailed route had most of its markers (eolKeepOut and shorts on M2)
 GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.15
+
+# ECO on the routed database, on extracted wires: run 9 without it left
+# -0.006 ns of setup at the slow corner, -0.0003 ns of hold at the fast
+# corner and 16 pins over the slew limit
+ECO_REPAIR = 1

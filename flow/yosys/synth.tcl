@@ -36,6 +36,21 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_slang {*}$::env(RTL_FILES) {*}$slang_args
 hierarchy -check -top $top
 
+# Register names as the RTL gives them, one flop for each RTL register bit
+# (SYNTH_REGISTER_NAMES = 1). Arrays of registers are mapped to flops before
+# generic synthesis, which otherwise joins an array's words into one wide
+# memory word and names every bit after the first word (offset_x[0][28] for
+# offset_x[1][3]). Flops are then kept, so that registers of equal value
+# (such as the sign bits of a sign-extended register) are not merged into
+# one. A comparison of the layout's registers with the RTL's by name then
+# finds a partner for each.
+if {$::env(SYNTH_REGISTER_NAMES)} {
+  yosys proc
+  yosys memory_collect
+  yosys memory_map
+  yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$sdff} {t:$aldff} {t:$dffsr}
+}
+
 # A blackboxed instance comes with the module's inner parameters, which the
 # netlist readers of the physical flow do not accept.
 foreach module $::env(SYNTH_BLACKBOXES) {
