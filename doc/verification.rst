@@ -87,7 +87,8 @@ A reset in mid-traffic starts at a set cycle of its segment, or at the first att
 stalled output beat after that cycle, so that a port register that reset does not clear at once
 is likely to hold a valid value. A run can also reset once a view has held ``out_ready`` low for
 120 cycles, when every view behind it that the unit can take has been looked up and still waits
-to be read. Each reset is ``rst_n`` low for exactly the number of edges that the run sets.
+to be read, or once every beat of its segment is out, so that the next miss goes into miss queue
+entry 0. Each reset is ``rst_n`` low for exactly the number of edges that the run sets.
 
 Binner driver
 ~~~~~~~~~~~~~
@@ -220,6 +221,9 @@ Run                 Content                                                  Fin
                     a view of the set's oldest line and, 0 to 8 cycles
                     later, a miss that takes that line while the view is
                     still in the slice, with no earlier miss waiting.
+                    Last, two passes with a reset while miss entries hold
+                    reader counts (every entry once), each followed by a
+                    line with two readers that a later miss evicts.
                     Then 64 groups that fill one set and hold ``out_ready``  R1 with up to seven
                     low behind 1, 2, 4 or 8 lookups of its oldest line       readers waiting, the
                     before a miss takes that line, so that every miss queue  same-cycle rules of the
@@ -327,9 +331,8 @@ Level           All         Control     Survivors
                                         lane 1, one prefix bit of the lane 0 adder, reset of the context
                                         history (two), product operand phase, consumed line load
 ``psu_cache``   30 of 30    19 of 20    reset of the age order
-``psu_top``     29 of 30    17 of 20    reset of a take flag of the miss queue, one bit of one miss
-                                        entry count held at zero, product operand phase of
-                                        ``u_slice0``, reset of the entry history of ``u_slice1``
+``psu_top``     29 of 30    18 of 20    reset of a take flag of the miss queue, product operand phase
+                                        of ``u_slice0``, reset of the entry history of ``u_slice1``
 =============== =========== =========== ===============================================================
 
 Most survivors change no output that a run can reach:
@@ -342,19 +345,32 @@ Most survivors change no output that a run can reach:
 - The stuck propagate bit of the lane 0 adder changes only bits 5 and 69 of the sum plus one. Bit 5
   lies below the guard bit whenever it differs, and no positive difference reaches bit 69.
 - The context and entry histories are read only together with the start bit of the same age, which
-  reset clears, so their own reset is never seen. In the product operand loop a later step overrides
-  the stuck condition in every cycle in which the operand clock runs, and the consumed line is read
+  reset clears, so their own reset is never seen. The product operand phase is the
+  one described for the top below, and the consumed line is read
   by the cache partition only with ``cons_valid``.
 - The age order without its reset keeps its power-up value, and the mutant runs start every register
   at all ones, which is the reset value.
 - The take flags of the miss queue are loaded in every cycle from the consumed port registers, which
-  reset clears, so the flags are clear after reset without their own reset.
+  reset clears, so the flags are clear after reset without their own reset. A proof of the miss
+  queue against its mutated copy (SymbiYosys, PDR) passes for resets of at least three edges, the
+  minimum length, and fails only for a one-edge reset, whose outcome the interface document leaves
+  undefined (section Reset).
+- The product operand phase of ``u_slice0`` changes a branch that is taken only with no start and no
+  phase bit, where the operand clock gate opens only in reset, and the next start reloads the
+  operands before a product is read. A simulation of the fixed-point stage against its mutated copy
+  (3 x 2,000,000 cycles with about 6,600 resets and 150,000 starts each) found no difference in a
+  value when the slice reads it. Its formal proof did not finish in 25 minutes, so this one rests on
+  simulation alone.
+- For the entry history of ``u_slice1``, a proof that the result write flags and indices equal those
+  of the mutated copy passes for any reset pattern.
 
-The one survivor that a run could reach is a bit of a miss entry count held at zero. It shows only
-when the victim of a miss has at least two readers waiting. The table above was measured before
-``conflict`` had its eviction groups, and the mutant check has not been run since. Copies of the RTL,
-each with one of the changes below, were run on ``conflict`` before and after the groups were
-added.
+The reset of the miss entry counts, which survived the earlier mutant run, is now caught by
+``conflict``: its last two passes reset the unit while entries hold reader counts. Every entry's
+line field loads while reset is asserted, so all of them name way 0 of the last set looked up,
+which is where the next miss in that set goes. A count that reset left behind then takes that
+line's consumed messages, the line never completes, and the miss that evicts it never sends its
+request, so the run stops on its watchdog. Before those passes were added, copies of the RTL, each
+with one of the changes below, were run on ``conflict`` before and after its eviction groups.
 
 ================================================================ ====== ======
 Change in the RTL copy                                           Before After

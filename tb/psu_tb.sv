@@ -42,6 +42,7 @@ module psu_tb;
   localparam int EVENT_REQUEST = 1;
   localparam int EVENT_STALL = 2;
   localparam int EVENT_HOLD = 3;
+  localparam int EVENT_DRAINED = 4;
   localparam int HOLD_RESET_CYCLES = 120;
 
   localparam int MAX_IN = 8192;
@@ -619,11 +620,13 @@ module psu_tb;
           EVENT_REQUEST: trigger = attr_req_valid;
           EVENT_STALL: trigger = out_valid && !out_ready;
           EVENT_HOLD: trigger = hold_elapsed >= HOLD_RESET_CYCLES;
+          // once every beat of the segment is out, below
+          EVENT_DRAINED: trigger = 1'b0;
           default: trigger = 1'b1;
         endcase
         // an event that never comes must not hang the run
         if (beat_index >= segment_out_start[segment + 1]
-            || (int'(settings[S_RESET_EVENT + segment]) != EVENT_HOLD && segment_cycle >= int'(settings[S_RESET_AT + segment]) + 1000)) begin
+            || (int'(settings[S_RESET_EVENT + segment]) < EVENT_HOLD && segment_cycle >= int'(settings[S_RESET_AT + segment]) + 1000)) begin
           trigger = 1'b1;
         end
       end

@@ -61,6 +61,7 @@ EVENT_CYCLE = 0
 EVENT_REQUEST = 1
 EVENT_STALL = 2
 EVENT_HOLD = 3
+EVENT_DRAINED = 4
 
 # control bits of an input word
 C_DRAIN = 1 << 0
@@ -554,7 +555,7 @@ def workload():
 
 def conflict():
     case = Case('conflict', 12, ready_mode=READY_HIGH, gap_permille=0, ret_latency_max=4,
-                ret_gap_max=0, max_cycles=60000)
+                ret_gap_max=0, max_cycles=64000)
     fillers = iter(same_set_ids(0, 9, 64, high=0x40) + same_set_ids(0, 10, 64, high=0x50))
     for group, filler_count in enumerate((0, 1, 2, 3, 4, 5, 6, 8, 10)):
         set_number = group % 8
@@ -604,6 +605,7 @@ def conflict():
                 # a later view of the evicted primitive misses again
                 case.send(oldest.beat(3))
     evictions_under_readers(case)
+    evictions_through_reset(case)
     return case
 
 
@@ -646,6 +648,67 @@ def evictions_under_readers(case):
             case.send(lines[0].beat(1, (5, 4)), idle=number)
             case.send(fresh.beat(0), drain=True)
             case.send(fresh.beat(1))
+
+
+def evictions_through_reset(case):
+    """Two resets, each while twelve miss queue entries hold the reader count of their victim, so
+    that every entry is reset with a count once. After each reset a new line in one of the last
+    sets looked up is allocated, read and evicted again."""
+    # reset once the unit is empty, so that the next miss goes into miss queue entry 0
+    case.reset(at_cycle=0, event=EVENT_DRAINED)
+    used = held_victim_counts(case, start=0, used=0, high=0x120)
+    held_victim_counts(case, start=4, used=used, high=0x160)
+
+
+def held_victim_counts(case, start, used, high):
+    """Sixteen misses from miss queue entry start that take lines under waiting readers, then a
+    reset. The first reader of each slice still gets into the output path, so twelve entries hold
+    a count at the reset. used is the number of misses since the last reset. Return the number of
+    misses after this reset."""
+    keys = [(slice_number, (5 * round_number + 3 * slice_number + 1) % 16)
+            for round_number in range(4) for slice_number in range(4)]
+    groups = []
+    for number, key in enumerate(keys):
+        ids = same_set_ids(key[0], key[1], 5, high=high + number)
+        groups.append(([case.primitive(prim_id, mask=0b11) for prim_id in ids[:4]],
+                       case.primitive(ids[4], mask=0b11)))
+
+    # single misses in other sets move the first entry
+    spare = [(slice_number, set_number) for set_number in range(16) for slice_number in range(4)
+             if (slice_number, set_number) not in keys]
+    for number in range((start - used) % 16):
+        prim_id = same_set_ids(*spare[number], 1, high=high + 0x20)[0]
+        case.send(case.primitive(prim_id, mask=0b01).beat(0))
+
+    # four unfinished lines in every set, four misses for each miss queue entry
+    for lines, _ in groups:
+        for primitive in lines:
+            case.send(primitive.beat(0))
+
+    # out_ready low, then in every set a reader of the oldest line and a miss that takes it
+    for number, (lines, fresh) in enumerate(groups):
+        first = number == 0
+        case.send(lines[0].beat(1), drain=first, hold_low=600 if first else 0)
+        case.send(fresh.beat(0))
+    case.reset(at_cycle=0, event=EVENT_HOLD)
+
+    # The line fields of the miss queue entries load while reset is asserted, so they all name way
+    # 0 of the last set looked up, which is where the next miss in that set goes. A count that reset
+    # leaves in an entry then takes the consumed messages of the new line, which is never finished
+    # and holds up the miss that evicts it. The last three sets are used, in case the queue depths
+    # change and the lookups stop earlier.
+    targets = list(reversed(keys))[:3]
+    fresh_ids = {key: iter(same_set_ids(key[0], key[1], 5, high=high + 0x10 + number))
+                 for number, key in enumerate(targets)}
+    for key in targets:
+        primitive = case.primitive(next(fresh_ids[key]), mask=0b11)
+        case.send(primitive.beat(0))
+        case.send(primitive.beat(1))
+    for number, key in enumerate(targets):
+        for way in range(4):
+            primitive = case.primitive(next(fresh_ids[key]), mask=0b11)
+            case.send(primitive.beat(0), drain=number == 0 and way == 0)
+    return 5 * len(targets)
 
 
 def misses():

@@ -88,6 +88,20 @@ while {[llength $nets]} {
 # the median. Every hold buffer across the two groups pays for that, so the
 # padding is taken off one buffer at a time while that brings the medians
 # closer.
+proc move_loads {from to} {
+  set loads {}
+  foreach iterm [$from getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $to
+  }
+  return $loads
+}
+
 proc group_medians {leaves} {
   lassign [::clock_arrival::measure clk] name pins means
   set groups {gated {} ungated {}}
@@ -107,7 +121,7 @@ proc group_medians {leaves} {
 estimate_parasitics -placement
 lassign [group_medians $leaves] gated ungated
 puts [format "clock tree: median arrival %.3f ns gated, %.3f ns ungated" $gated $ungated]
-while 1 {
+while {!$::env(CTS_BALANCE_SINKS)} {
   set pad ""
   foreach iterm [[$block findNet clk] getITerms] {
     if {[string match delaybuf* [[$iterm getInst] getName]]} {
@@ -117,18 +131,8 @@ while 1 {
   if {$pad eq ""} {
     break
   }
-  set input [[$pad findITerm A] getNet]
   set output [[$pad findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
+  set loads [move_loads $output [[$pad findITerm A] getNet]]
   estimate_parasitics -placement
   lassign [group_medians $leaves] new_gated new_ungated
   if {abs($new_ungated - $new_gated) >= abs($ungated - $gated)} {
@@ -186,136 +190,14 @@ foreach entry $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# partition clock branches
-# A partition's registers are clocked its own insertion delay after its clock
-# pin, so each pin gets a repeated branch of its own straight from the clock
-# port, and the branches and the top's register tree are then padded until
-# the top's registers and every partition's registers have the same mean
-# arrival at the slow corner. The partitions' delays are their own final
-# reports' mean arrivals.
-# The late arrival at a block's clock pin carries the SDC's 5% late derate,
-# which the registers' mean arrival, midway between early and late, does not.
-proc pin_arrival {name} {
-  return [expr {[get_property [get_pins $name] arrival_max_rise] / 1.05 / 1000.0}]
+# sink groups balanced by padding, where CTS_BALANCE_SINKS = 1
+if {$::env(CTS_BALANCE_SINKS)} {
+  source flow/scripts/clock_balance.tcl
 }
 
-proc pad_net {load_pin cell name location} {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -buffer_name $name -net_name ${name}_net \
-    -location $location
-}
-
+# partition clock branches of a top (flow/scripts/clock_branches.tcl)
 if {[llength $partition_pins]} {
-  set branch_cell [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
-  set step [ord::microns_to_dbu $::env(CTS_BRANCH_STEP)]
-  set root [$block findBTerm clk]
-  lassign [$root getFirstPinLocation] found root_x root_y
-  set spine_y [ord::microns_to_dbu $::env(CTS_BRANCH_Y)]
-  set branches {}
-  foreach pin $partition_pins {
-    set name [[$pin getInst] getName]
-    lassign [$pin getAvgXY] found pin_x pin_y
-
-    # buffers every step along the branch: up to the spine, across, then to the pin
-    set points {}
-    set length [expr {abs($spine_y - $root_y) + abs($pin_x - $root_x) + abs($pin_y - $spine_y)}]
-    for {set distance $step} {$distance < $length} {incr distance $step} {
-      if {$distance <= abs($spine_y - $root_y)} {
-        lappend points [list $root_x [expr {$root_y + $distance}]]
-      } elseif {$distance <= abs($spine_y - $root_y) + abs($pin_x - $root_x)} {
-        set across [expr {$distance - abs($spine_y - $root_y)}]
-        lappend points [list [expr {$root_x + ($pin_x > $root_x ? $across : -$across)}] $spine_y]
-      } else {
-        set last [expr {$distance - abs($spine_y - $root_y) - abs($pin_x - $root_x)}]
-        lappend points [list $pin_x [expr {$spine_y + ($pin_y > $spine_y ? $last : -$last)}]]
-      }
-    }
-    lappend points [list $pin_x [expr {$pin_y + ($pin_y > $spine_y ? -3000 : 3000)}]]
-
-    set driver_net [$block findNet clk]
-    set index 0
-    foreach point $points {
-      set buffer [odb::dbInst_create $block $branch_cell clkbranch_${name}_$index]
-      set net [odb::dbNet_create $block clkbranch_${name}_net$index]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $driver_net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}$point
-      $buffer setPlacementStatus PLACED
-      set driver_net $net
-      incr index
-    }
-    $pin connect $driver_net
-    dict set branches $name $index
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  # delays of the partitions behind their pins
-  set delays {}
-  foreach {master summary} $::env(BLOCK_CLOCK_SUMMARIES) {
-    regexp -line {^clock_mean_ns_slow (\S+)} [exec cat $summary] -> delay
-    dict set delays $master $delay
-  }
-  proc partition_arrivals {} {
-    upvar partition_pins pins delays delays
-    set found {}
-    foreach pin $pins {
-      set inst [$pin getInst]
-      set name [$inst getName]
-      set delay [dict get $delays [[$inst getMaster] getName]]
-      dict set found $name [expr {[pin_arrival $name/clk] + $delay}]
-    }
-    return $found
-  }
-  set arrivals [partition_arrivals]
-  lassign [clock_arrivals slow] count top_mean
-  set target [tcl::mathfunc::max $top_mean {*}[dict values $arrivals]]
-  dict for {name arrival} $arrivals {
-    puts [format "clock branch: %s registers at %.3f ns (%d branch buffers)" $name $arrival [dict get $branches $name]]
-  }
-  puts [format "clock tree: top registers at %.3f ns, target %.3f ns" $top_mean $target]
-
-  # pad the early partition branches at their root
-  set step_ps [expr {$::env(CTS_BRANCH_TOLERANCE_PS) / 1000.0}]
-  foreach pin $partition_pins {
-    set name [[$pin getInst] getName]
-    for {set pads 0} {$pads < 20} {incr pads} {
-      if {[dict get [partition_arrivals] $name] >= $target - $step_ps} {
-        break
-      }
-      set first [[$block findInst clkbranch_${name}_0] findITerm A]
-      lassign [$first getAvgXY] found x y
-      pad_net clkbranch_${name}_0/A $::env(CTS_BRANCH_PAD_BUFFER) clkbranch_${name}_pad$pads \
-        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 1000}]]]
-      estimate_parasitics -placement
-    }
-  }
-
-  # pad the top's register tree at its root
-  # Each pad goes in front of the same tree root pin, so the pads form a
-  # chain between the clock port and the tree.
-  set tree_root ""
-  foreach iterm [[$block findNet clk] getITerms] {
-    if {![string match clkbranch_* [[$iterm getInst] getName]]} {
-      set tree_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  for {set pads 0} {$pads < 40} {incr pads} {
-    lassign [clock_arrivals slow] count top_mean
-    if {$top_mean >= $target - $step_ps} {
-      break
-    }
-    pad_net $tree_root $::env(CTS_ROOT_BUFFER) clkpad_$pads \
-      [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 2.0 + $pads}]]
-    estimate_parasitics -placement
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  lassign [clock_arrivals slow] count top_mean
-  dict for {name arrival} [partition_arrivals] {
-    puts [format "clock branch: %s registers at %.3f ns after padding" $name $arrival]
-  }
-  puts [format "clock tree: top registers at %.3f ns after %d root buffers" $top_mean $pads]
+  source flow/scripts/clock_branches.tcl
 }
 
 # insertion delay target
@@ -361,7 +243,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 # get their buffers too. Setup of shift mode has ten times the period.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

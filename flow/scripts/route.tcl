@@ -45,7 +45,7 @@ if {$step eq "global"} {
   }
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 20
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement

@@ -14,6 +14,7 @@ SYNTH_BLACKBOXES = psu_slice psu_cache
 SYNTH_MACROS = fakeram7_64x256 fakeram7_64x21
 SYNTH_VT = L R
 SYNTH_DELAY_PS = 1000
+SYNTH_REGISTER_NAMES = 1
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 BLOCK_LEFS = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part).lef)
 BLOCK_LIBS_SLOW = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_slow.lib)
@@ -54,6 +55,17 @@ REPAIR_TNS = 100
 
 # clock tree
 CTS_BRANCH_Y = 135
+# The tree builder's gated and ungated trees came out up to 150 ps apart at
+# the fast corner (gated later), and the ungated registers alone spread over
+# 160 ps at the slow corner: the sink groups are balanced by padding
+# (flow/scripts/clock_balance.tcl). A BUFx4 pad gives about 22 ps there.
+CTS_BALANCE_SINKS = 1
+CTS_PAD_PS = 22
+# With the groups balanced, hold repair after the tree still stopped at the
+# limit of 20% (6,822 buffers, -0.035 ns): paths between groups see the 5%
+# derate on about 0.4 ns of unshared tree at the fast corner. The top's core
+# is mostly free, so the limit is raised.
+HOLD_MAX_BUFFER_PCT = 50
 CLOCK_LAYERS = M6-M7
 SIGNAL_LAYERS = M2-M7
 
@@ -66,3 +78,8 @@ GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 # global routing then ended with 286 overflowed edges, at most 13 on one
 # edge, which are left to the detailed router.
 GRT_ALLOW_CONGESTION = 1
+
+# ECO on the routed database, on extracted wires: hold repair after the tree
+# left -0.035 ns at the fast corner on one scan input (RSZ-0064), where the
+# ECO stage can place a delay cell by hand
+ECO_REPAIR = 1
