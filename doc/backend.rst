@@ -95,36 +95,40 @@ group gets a BUFx4f at its centre, and the buffers are grouped the same way unde
 driver has at most 24 loads. repair_design alone had buffered the cache's reset net of about 2,500
 loads as a chain of 20 buffers, 1.17 ns long. ``scan_en`` gets its tree here as well.
 
-=========================== ============================ ============================================
-Setting                     Value                        Use
-=========================== ============================ ============================================
-``CTS_ROOT_BUFFER``         BUFx16f (L)                  root buffer, and root padding
-``CTS_BUFFERS``             BUFx4, BUFx8, BUFx12 (L)     tree buffers
-``CTS_CLUSTER_SIZE``        20                           sinks per leaf buffer
-``CTS_CLUSTER_DIAMETER``    25 um                        largest leaf cluster
-``CTS_SRAM_BUFFER``         BUFx16f (L)                  one for each SRAM clock pin
-``CTS_SRAM_TAP_LEVELS``     2                            levels above the nearest ungated leaf
-``CTS_INSERTION_PS``        265                          slow-corner mean arrival target
-``CTS_SETUP_MARGIN``        20 ps                        setup repair after the tree
-``CTS_HOLD_MARGIN``         5 ps                         hold repair after the tree
-``CTS_BRANCH_BUFFER``       BUFx16f (L)                  top partition clock branches
-``CTS_BRANCH_STEP``         60 um                        buffer spacing along a branch
-``CTS_BRANCH_PAD_BUFFER``   BUFx4 (L)                    branch padding
-``CTS_BRANCH_TOLERANCE_PS`` 8                            mean arrival window of the groups
-``SIGNAL_LAYERS``           M2-M6 (top M2-M7)            signal routing
-``CLOCK_LAYERS``            M5-M6 (top M6-M7)            clock routing
-``GRT_ADJUSTMENT``          0.05                         capacity reduction on the signal layers
-``GRT_SETUP_MARGIN``        0 ps                         setup repair on global route wires
-``GRT_HOLD_MARGIN``         5 ps                         hold repair on global route wires
-``GRT_SLEW_MARGIN``         15%                          slew and capacitance margin of repair_design
-``DRT_END_ITERATION``       64                           detailed route iterations
+=========================== ============================= ============================================
+Setting                     Value                         Use
+=========================== ============================= ============================================
+``CTS_ROOT_BUFFER``         BUFx16f (L)                   root buffer, and root padding
+``CTS_BUFFERS``             BUFx4, BUFx8, BUFx12 (L)      tree buffers
+``CTS_CLUSTER_SIZE``        20                            sinks per leaf buffer
+``CTS_CLUSTER_DIAMETER``    25 um                         largest leaf cluster
+``CTS_SRAM_BUFFER``         BUFx16f (L)                   one for each SRAM clock pin
+``CTS_SRAM_TAP_LEVELS``     2                             levels above the nearest ungated leaf
+``CTS_INSERTION_PS``        265                           slow-corner mean arrival target
+``CTS_SETUP_MARGIN``        20 ps                         setup repair after the tree
+``CTS_HOLD_MARGIN``         5 ps                          hold repair after the tree
+``HOLD_MAX_BUFFER_PCT``     20 (top 50)                   hold buffers of a repair, share of the cells
+``CTS_BRANCH_BUFFER``       BUFx16f (L)                   top partition clock branches
+``CTS_BRANCH_STEP``         60 um                         buffer spacing along a branch
+``CTS_BRANCH_PAD_BUFFER``   BUFx4 (L)                     branch and group padding
+``CTS_BRANCH_TOLERANCE_PS`` 8                             mean arrival window of the branches
+``CTS_BALANCE_SINKS``       0 (top 1)                     sink groups balanced by padding
+``CTS_PAD_PS``              18 (top 22)                   delay of one pad at SS
+``CTS_BALANCE_ROUNDS``      2                             padding rounds of the sink groups
+``SIGNAL_LAYERS``           M2-M6 (top M2-M7)             signal routing
+``CLOCK_LAYERS``            M5-M6 (top M6-M7)             clock routing
+``GRT_ADJUSTMENT``          0.05                          capacity reduction on the signal layers
+``GRT_SETUP_MARGIN``        0 ps                          setup repair on global route wires
+``GRT_HOLD_MARGIN``         5 ps                          hold repair on global route wires
+``GRT_SLEW_MARGIN``         15%                           slew and capacitance margin of repair_design
+``DRT_END_ITERATION``       64                            detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
-``GRT_ALLOW_CONGESTION``    0 (top 1)                    overflow left to the detailed router
-``ECO_REPAIR``              0 (cache 1)                  repair on the routed database
-``ECO_SETUP_MARGIN``        40 ps                        setup margin of that repair
-``ECO_HOLD_MARGIN``         5 ps                         hold margin of that repair
-``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL) fill
-=========================== ============================ ============================================
+``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
+``ECO_REPAIR``              0 (every level 1)             repair on the routed database
+``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
+``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
+``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
+=========================== ============================= ============================================
 
 Routing
 -------
@@ -184,7 +188,38 @@ every ``CTS_BRANCH_STEP`` (60 um) along the spine row (``CTS_BRANCH_Y``). The pa
 clocked the branch delay plus the partition's own mean arrival, read from the partition's final report.
 Branches that arrive early are padded at their root with ``CTS_BRANCH_PAD_BUFFER`` cells, and the top's
 register tree is padded at its root, until every group lies within ``CTS_BRANCH_TOLERANCE_PS`` (8 ps)
-of the latest one.
+of the latest one. The clock port's delay follows its load, and the first root pad moved every branch
+45 to 75 ps earlier, so branches and root are padded in up to four rounds
+(``flow/scripts/clock_branches.tcl``).
+
+Sink groups at the top
+----------------------
+
+At the top the tree builder makes one tree for the 22 clock gates and one for the ungated registers,
+and balances them with delay buffers that it placed mostly on the gates' side. With the partitions'
+final views, registers behind the gates (448 bits each in the merges) came up to 150 ps after the
+ungated ones at FF, and the ungated registers alone spread from 0.41 to 0.57 ns at SS. Hold repair
+then stopped at -0.115 ns after about 10,000 delay cells.
+
+With ``CTS_BALANCE_SINKS`` set (``flow/scripts/clock_balance.tcl``), the builder's delay buffers are
+taken out and the registers are split into groups: those behind each clock gate, and those of each
+leaf buffer of the ungated tree. A group more than half a pad later than the 80th percentile of the
+group means is lifted one level up the tree, unless that makes it later. Every group is then padded
+in front of its root pin with ``CTS_BRANCH_PAD_BUFFER`` cells, one for each ``CTS_PAD_PS`` (22 ps at
+SS) of difference from the latest group, in ``CTS_BALANCE_ROUNDS`` (2) rounds.
+
+========================================== ==================== ====================
+Top registers, clock arrival (ns)          tree builder         groups balanced
+========================================== ==================== ====================
+SS, mean and range                         0.570, 0.423-0.606   0.623, 0.602-0.644
+FF, mean and range                         0.349, 0.256-0.407   0.403, 0.386-0.443
+partition registers, SS                    0.518-0.534          0.620-0.630
+hold slack after the tree's repair, FF     -0.087               -0.035
+========================================== ==================== ====================
+
+Hold buffers did not drop (10,217 before, 10,702 after): paths between groups share little of the
+tree, and the 5% derate on about 0.4 ns of unshared tree at FF asks for 40 ps on every such path.
+The hold repairs of the top may use up to ``HOLD_MAX_BUFFER_PCT`` (50%) of its cells.
 
 Finishing
 ---------

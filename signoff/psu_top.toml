@@ -1,5 +1,7 @@
 include = ["signoff/psu_top.limits.toml", "signoff/psu_top.bumps.toml"]
 design = "design.json"
+# the top level reads both partitions' layouts, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/psu_top/1_synth.v"

@@ -51,7 +51,8 @@ REPAIR_TNS = 100
 # detailed route had most of its markers (eolKeepOut and shorts on M2)
 GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.15
 
-# ECO on the routed database, on extracted wires: run 9 without it left
-# -0.006 ns of setup at the slow corner, -0.0003 ns of hold at the fast
-# corner and 16 pins over the slew limit
-ECO_REPAIR = 1
+# The ECO stage runs with repair off. With repair on (run 10), the repairs
+# (60 cells resized for setup, 25 buffers for slew, 102 hold buffers) left
+# 1,142 markers that 64 detailed route iterations did not reduce, 1,031 of
+# them spacing between the gated clock roots and the M1 and M2 rails.
+ECO_REPAIR = 0

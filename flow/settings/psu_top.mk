@@ -79,7 +79,7 @@ GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 # edge, which are left to the detailed router.
 GRT_ALLOW_CONGESTION = 1
 
-# ECO on the routed database, on extracted wires: hold repair after the tree
-# left -0.035 ns at the fast corner on one scan input (RSZ-0064), where the
-# ECO stage can place a delay cell by hand
-ECO_REPAIR = 1
+# The ECO stage runs with repair off: on the slice, its repairs left 1,142
+# detailed route markers at the gated clock roots that the router did not
+# clear (see the slice's settings).
+ECO_REPAIR = 0
