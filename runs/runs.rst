@@ -26,6 +26,11 @@ cache reset tree               psu_cache route      -0.032   -2.765   +0.000   0
 cache ECO and sign-off         psu_cache signoff    +0.019   0.000    +0.0039  n/a        0      6,018      726c0c5
 top clock tree, final views    psu_top   cts        +0.017   0.000    -0.087   not run    n/a    6,547      726c0c5
 top global route, overflow     psu_top   grt        -1.818   -39.3    -0.140   286        n/a    6,547      de90798
+slice register names (run 10)  psu_slice grt        -0.006   -0.034   +0.004   0          n/a    7,350      abbcc36
+slice ECO with repair (run 10) psu_slice eco        +0.027   0.000    +0.005   n/a        1,142  not kept   abbcc36
+slice sign-off run (run 10)    psu_slice signoff    -0.0047  -0.005   -0.0031  n/a        0      7,350      977641b
+top sink groups balanced       psu_top   cts        +0.001   0.000    -0.035   not run    n/a    6,627      1647d87
+top global route, wider pins   psu_top   grt        +0.004   0.000    -0.003   0          n/a    6,743      1647d87
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -38,6 +43,12 @@ converge in detailed routing (26,851 markers in its second pass). Run 9, with de
 a lower density, routed clean, and the cache partition's sign-off run after the ECO stage ended in
 SIGNOFF PASS (record: second pass to GDS). The top's global route row is its estimate before repair,
 with the partitions' final views, and its slack columns there are before repair.
+
+Run 10 of the slice is the first with synthesis that keeps every RTL register under its RTL name.
+Its detailed route converged in 52 minutes (14,678, 2,509, 1,716, 55 markers, then 0). Its ECO stage
+with repair on left 1,142 markers, mostly spacing between gated clock roots and the rails, so its
+final database is the detailed route with the ECO stage's repair off; the ECO row's slack is the
+flow's estimate on extracted wires. The top rows are those of the record on the top level to GDS.
 
 The detailed route of the slice stopped with DRT-0255 on the pins of two SRAMs, with 23,760 markers at
 70% of the first pass. Its record is in the back end document. The records of the other runs are in

@@ -15,30 +15,26 @@ region and the east region.
 
 ## Status
 
-The design is **not signed off**. Both partitions have a routed database and GDS and a full run of
-`signoff`. The cache partition is signed off: its full run on the final database after the ECO stage
-ends SIGNOFF PASS with 27 checks passed. The slice partition ends SIGNOFF FAIL with 24 checks passed, on
-setup (-0.0064 ns), hold (-0.00025 ns), slew (16 pins) and the register comparison with the RTL,
-which fails because synthesis merged registers of equal value. These are rows of `signoff/pending`.
-The top has been taken through its clock tree and global route with the partitions' final views,
-but its own registers are up to 0.18 ns apart and hold repair stopped at -0.115 ns, so it has no
-routed database, no GDS and no sign-off run, and flat timing on final layouts has not run. The layout
-checks, the scan shift simulation and the netlist four-state check pass on both final partitions.
+The design is **not signed off**. The cache partition is signed off: its full run of `signoff` on
+the final database ends SIGNOFF PASS with 27 checks passed. The slice partition (run 10) ends
+SIGNOFF FAIL with 25 checks passed, on setup (-0.0047 ns at one endpoint), hold (-0.0031 ns at FF and
+-0.00017 ns at TT, scan inputs) and slew (31 pins); these are rows of `signoff/pending`, and its
+register comparison with the RTL now passes. TOP_STATUS
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0064 ns setup, -0.00025 ns hold; top -0.087 ns hold after its clock tree | sign-off runs (726c0c5 cache, 4132fb7 slice), top clock tree (726c0c5) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0047 ns setup, -0.0031 ns hold; TOP_CLOCK | sign-off runs (726c0c5 cache, 977641b slice), TOP_CLOCK_SOURCE |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
 | Hit latency | at most 48 cycles | 35 cycles (RTL and placed netlists) | testbench `workload`, `make latency-netlist` on placed netlists (0c8188c) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.24% cache, 0.23% slice (final), 0.1% top (clock tree) | layout checks, flow summary |
-| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.9% and 57.1% | floorplan, layout checks |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice (final), TOP_SLVT | layout checks, flow summary |
+| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.8% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,971 / 39,501 / 21,244 at synthesis; 50,177 slice and 42,367 cache routed | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.58% (VDD), 0.33% (VSS); cache 0.41% (VDD), 0.45% (VSS) | sign-off runs |
-| Spine routing | no global route overflow | 0 overflow at 11% of tracks on the placed top; 286 overflowed edges after the top's clock tree | top global route check (098238d), top global route (de90798) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (3 checks, 4132fb7); top not run | `signoff run` |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,058 slice, 42,367 cache and TOP_CELLS top routed | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); TOP_IR | sign-off runs |
+| Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (slack, with electrical open; 977641b); TOP_SIGNOFF | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
@@ -48,9 +44,9 @@ partition's registers against the top's). Their reports for the final partitions
 
 ## RTL freeze
 
-The RTL is frozen at commit 23cb9df, the last change to `rtl/`. The runs of this pass called for
-changes to the flow only: the slice's register comparison needs synthesis to keep every register,
-and the top's hold misses need a better balanced clock tree. Later RTL changes need a reason from a
+The RTL is frozen at commit 23cb9df, the last change to `rtl/`. The runs since then called for
+changes to the flow only: synthesis now keeps every register under its RTL name (abbcc36), and the
+top's clock tree balances its groups of registers (1647d87). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The starting utilizations (54% for the slice, 52% for the cache) give these outlines, which can join
@@ -64,7 +60,7 @@ the limits:
 
 ![Routed slice partition](runs/psu_slice_routed.png)
 
-The routed slice partition, from run 9 (commit 4132fb7): the three plane SRAMs along the north edge,
+The routed slice partition, from run 10 (commit 977641b): the three plane SRAMs along the north edge,
 with their pin edges facing the two channels between them.
 
 ![Routed cache partition](runs/psu_cache_routed.png)
