@@ -124,7 +124,7 @@ Setting                     Value                         Use
 ``DRT_END_ITERATION``       64                            detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
-``ECO_REPAIR``              0 (every level 1)             repair on the routed database
+``ECO_REPAIR``              0 (cache 1)                   repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
@@ -457,19 +457,22 @@ floorplan stage.
 Open items
 ----------
 
-- ``psu_top`` has no routed database. With the partitions' final views its own registers spread from
-  0.423 to 0.606 ns at SS, registers behind clock gates came up to 150 ps after ungated ones of the
-  same unit, and hold repair stopped at -0.115 ns after about 10,000 delay cells. The gated and
-  ungated groups of the top's tree must be balanced before the top is routed.
-- The top's global route estimate shows -1.8 ns of setup on the attribute data into the cache
-  partition, over a 77 fF wire: the attribute registers are not placed next to the cache's pins.
-- ``psu_slice`` misses setup by 6 ps and hold by 0.3 ps after extraction, and 16 pins exceed the slew
-  limit. Its ECO stage ran with repair off. Its register comparison with the RTL fails because
-  synthesis merges registers of equal value.
+- ``psu_top`` has no finished routed database. With the groups of its clock tree balanced and the
+  attribute pins spread, its global route ends with no overflow and +0.004 ns setup and -0.003 ns
+  hold on estimated wires, but its detailed route was still running at the end of this pass
+  (26,387 markers after the first pass, 74 after the 13th optimization iteration).
+- The top was placed and routed with the slice views of run 9. Run 10's abstract has the same pins,
+  but its obstruction starts 72 nm further west (0.823 um against 0.895 um from the slice's west
+  edge), so the top must be routed again with run 10's views before its GDS can be trusted.
+- The ECO stage with repair on left 1,142 detailed route markers on the slice (run 10), 1,031 of them
+  spacing between gated clock roots and the M1 and M2 rails, and 64 iterations did not reduce them.
+  The nets that its repairs touched were not traced to the clock roots, so the stage runs with repair
+  off at every level but the cache, and the slice keeps its small setup, hold and slew misses
+  (pending rows).
 - The cache's ECO stage found no net to route again, although its repairs split nets. The detailed
   router and the sign-off routing check found nothing wrong, but the reason was not examined.
-- A detailed route of the slice takes up to 19 GB, and one was stopped by the out-of-memory killer
-  while other routes ran beside it.
-- Hold repair still adds about 4,100 cells to the slice. The input registers of the view link are
-  clocked about 23 ps after the reference register of the port budgets at FF, against a minimum input
-  delay of 0, and scan inputs need them too.
+- A detailed route of the slice takes up to 19 GB, and its ECO stage 20 GB, so at most one of them
+  runs beside the top's.
+- Hold repair adds about 4,000 cells to the slice and about 11,700 to the top. At the top, paths
+  between groups of the clock tree share only its root, and the 5% derate on about 0.4 ns of tree at
+  FF asks for about 40 ps on each of them.

@@ -60,3 +60,15 @@ Hold buffers did not drop: paths between groups share only the root of the tree,
 about 0.4 ns of unshared tree at FF asks for about 40 ps on each. The first hold repair after the tree
 stopped at its limit of 20% of the cells (6,822 buffers, -0.035 ns), so the top's limit was raised to
 50%.
+
+Detailed route
+--------------
+
+The detailed route of the top started from the global route above on 8 threads. Its markers fell
+from 26,387 after the first pass to 8,349, 1,953, 778, 366, 183, 101 and 74 over the next iterations,
+mostly end-of-line keep-out and shorts on M2 and M4 in the first passes. It was still running at the
+end of this pass, so the top has no final database, GDS, sign-off run, flat timing on final layouts
+or hit latency on final netlists yet.
+
+The top was placed and routed with run 9's slice views. Run 10's abstract has the same pins but a
+slightly larger obstruction at its west edge, so the top must be routed again with run 10's views.

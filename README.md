@@ -19,22 +19,26 @@ The design is **not signed off**. The cache partition is signed off: its full ru
 the final database ends SIGNOFF PASS with 27 checks passed. The slice partition (run 10) ends
 SIGNOFF FAIL with 25 checks passed, on setup (-0.0047 ns at one endpoint), hold (-0.0031 ns at FF and
 -0.00017 ns at TT, scan inputs) and slew (31 pins); these are rows of `signoff/pending`, and its
-register comparison with the RTL now passes. TOP_STATUS
+register comparison with the RTL now passes. The top has been taken through its clock tree, whose
+groups of registers are now balanced (0.602 to 0.644 ns at SS), and a global route with no overflow,
+but its detailed route had not finished at the end of this pass, so it has no GDS and no sign-off
+run, and flat timing on final layouts has not run. The layout checks, the scan shift simulation and
+the netlist four-state check pass on both final partitions.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0047 ns setup, -0.0031 ns hold; TOP_CLOCK | sign-off runs (726c0c5 cache, 977641b slice), TOP_CLOCK_SOURCE |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0047 ns setup, -0.0031 ns hold; top +0.004 ns setup, -0.003 ns hold on global route wires | sign-off runs (726c0c5 cache, 977641b slice), top global route (1647d87) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
 | Hit latency | at most 48 cycles | 35 cycles (RTL and placed netlists) | testbench `workload`, `make latency-netlist` on placed netlists (0c8188c) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice (final), TOP_SLVT | layout checks, flow summary |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice (final), 0.1% top (global route) | layout checks, flow summary |
 | Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.8% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,058 slice, 42,367 cache and TOP_CELLS top routed | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); TOP_IR | sign-off runs |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,058 slice and 42,367 cache routed, 36,993 top at global route | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top not run | sign-off runs |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (slack, with electrical open; 977641b); TOP_SIGNOFF | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (slack, with electrical open; 977641b); top not run | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
