@@ -65,8 +65,9 @@ Detailed route
 --------------
 
 The detailed route of the top started from the global route above on 8 threads. Its markers fell
-from 26,387 after the first pass to 8,349, 1,953, 778, 366, 183, 101 and 74 over the next iterations,
-mostly end-of-line keep-out and shorts on M2 and M4 in the first passes. It was still running at the
+from 26,387 after the first pass to 8,349, 1,953, 778, 366, 183, 101, 74, 24, 21 and 6 over the next
+22 iterations (about 3 h 30 min), mostly end-of-line keep-out and shorts on M2 and M4 in the first
+passes. Where the last markers lie is written only when the router ends. It was still running at the
 end of this pass, so the top has no final database, GDS, sign-off run, flat timing on final layouts
 or hit latency on final netlists yet.
 
