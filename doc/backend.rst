@@ -457,10 +457,11 @@ floorplan stage.
 Open items
 ----------
 
-- ``psu_top`` has no finished routed database. With the groups of its clock tree balanced and the
-  attribute pins spread, its global route ends with no overflow and +0.004 ns setup and -0.003 ns
-  hold on estimated wires, but its detailed route was still running at the end of this pass
-  (26,387 markers after the first pass, 6 after the 22nd optimization iteration, about 3 h 30 min in).
+- ``psu_top`` has a detailed route with no marker and no antenna violation (26,387 markers after the
+  first pass, 0 after the 32nd optimization iteration, 3 h 37 min on 8 threads, 16.6 GB at most), but
+  no final database, GDS or sign-off run: its ECO stage and finishing had not run at the end of this
+  pass. Its global route ended with no overflow and +0.004 ns setup and -0.003 ns hold on estimated
+  wires.
 - The top was placed and routed with the slice views of run 9. Run 10's abstract has the same pins,
   but its obstruction starts 72 nm further west (0.823 um against 0.895 um from the slice's west
   edge), so the top must be routed again with run 10's views before its GDS can be trusted.

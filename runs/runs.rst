@@ -31,7 +31,7 @@ slice ECO with repair (run 10) psu_slice eco        +0.027   0.000    +0.005   n
 slice sign-off run (run 10)    psu_slice signoff    -0.0047  -0.005   -0.0031  n/a        0      7,350      977641b
 top sink groups balanced       psu_top   cts        +0.001   0.000    -0.035   not run    n/a    6,627      1647d87
 top global route, wider pins   psu_top   grt        +0.004   0.000    -0.003   0          n/a    6,743      1647d87
-top detailed route             psu_top   route      running  running  running  0          6      6,743      1647d87
+top detailed route             psu_top   route      not run  not run  not run  0          0      6,743      1647d87
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -50,8 +50,8 @@ Its detailed route converged in 52 minutes (14,678, 2,509, 1,716, 55 markers, th
 with repair on left 1,142 markers, mostly spacing between gated clock roots and the rails, so its
 final database is the detailed route with the ECO stage's repair off; the ECO row's slack is the
 flow's estimate on extracted wires. The top rows are those of the record on the top level to GDS; its
-detailed route had 6 markers after 22 iterations and was still running, so its DRC column is that
-count and its slack columns have no figure yet.
+detailed route converged to no marker after 32 iterations, and its extraction had not run, so its
+slack columns have no figure yet.
 
 The detailed route of the slice stopped with DRT-0255 on the pins of two SRAMs, with 23,760 markers at
 70% of the first pass. Its record is in the back end document. The records of the other runs are in

@@ -20,11 +20,12 @@ the final database ends SIGNOFF PASS with 27 checks passed. The slice partition 
 SIGNOFF FAIL with 25 checks passed, on setup (-0.0047 ns at one endpoint), hold (-0.0031 ns at FF and
 -0.00017 ns at TT, scan inputs) and slew (31 pins); these are rows of `signoff/pending`, and its
 register comparison with the RTL now passes. The top has been taken through its clock tree, whose
-groups of registers are now balanced (0.602 to 0.644 ns at SS), and a global route with no overflow,
-but its detailed route had not finished at the end of this pass (6 markers after 22 iterations), so
-it has no GDS and no sign-off run, and flat timing on final layouts has not run. It was placed and
-routed with the slice views of run 9 and must be routed again with those of run 10. The layout checks, the scan shift simulation and
-the netlist four-state check pass on both final partitions.
+groups of registers are now balanced (0.602 to 0.644 ns at SS), a global route with no overflow and
+a detailed route with no marker (32 iterations, 3 h 37 min). Its ECO stage and finishing had not run
+at the end of this pass, so it has no GDS and no sign-off run, and flat timing on final layouts has
+not run. It was placed and routed with the slice views of run 9 and must be routed again with those
+of run 10. The layout checks, the scan shift simulation and the netlist four-state check pass on
+both final partitions.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
