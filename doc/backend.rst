@@ -124,9 +124,11 @@ Setting                     Value                         Use
 ``DRT_END_ITERATION``       64                            detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
-``ECO_REPAIR``              0 (cache 1)                   repair on the routed database
+``ECO_REPAIR``              0 (every level sets 1)        repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
+``ECO_PORT_SKEW``           0 (top 1)                     pads at early port registers' clock pins
+``PORT_SKEW_MARGIN_PS``     10                            margin inside the port window
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
 
@@ -168,6 +170,34 @@ gets a placement estimate in place of its extraction, since the resizer updates 
 Unchanged cells are locked during legalisation, the wires of changed nets are removed, and an
 incremental global route and a detailed route connect them again. A hold endpoint that repair leaves
 gets a delay cell of its own.
+
+The clock tree's non-default rules (double spacing on the root nets) are taken off every net before
+that detailed route. Read back from the routed database, the clock wires were otherwise checked at the
+rule's spacing also where their pin access reached the M1 and M2 rails at the default spacing: the
+slice's first ECO with repair (run 10) ended with 1,142 markers, 1,031 of them spacing between gated
+clock roots and the rails on nets that the ECO had not touched, and 64 iterations did not reduce them.
+With the rules taken off (run 11) the same repairs routed with 1,546, 80, 40, 1, 1 and 0 markers.
+
+Before the repairs, ``flow/py/abstracts.py`` compares each partition master in the routed database
+with the partition's current abstract (``BLOCK_LEFS``) and writes ``5_2_abstracts.odb``. An abstract
+with the same outline and pins but other obstructions replaces the one that the top was routed with,
+and the stage's detailed route then checks and repairs the top's wires against it; an abstract with
+another outline or other pins stops the stage, because the top must then be placed again. The stage
+needs ``ECO_REPAIR`` = 1 to route, and stops otherwise. The check was seen to fail on a copy of the
+slice abstract with one pin moved by 48 nm (``abstract: psu_slice FAIL, outline or pins differ``,
+exit status 1).
+
+At the top (``ECO_PORT_SKEW`` = 1), ``flow/scripts/port_skew.tcl`` runs first. Port budgets count
+from the mean clock arrival of all registers, and the specification keeps the registers on port paths
+within 5% of the period of that mean (59 ps). The script finds those registers by a walk from every
+port but the clock through combinational cells, up to the first register or partition, measures each
+one's arrival at both corners as the SDC's budget helper does, and puts a pad buffer
+(``CTS_BRANCH_PAD_BUFFER``) ahead of the clock pins of the registers of each clock net that are early
+by more than the window less ``PORT_SKEW_MARGIN_PS`` (10 ps), in up to three rounds. A late register
+is only reported. On the top's routed database before the ECO (run 8) it found 10,115 registers on
+port paths, five early beyond 49 ps (the attribute handshake registers ``attr_credit``,
+``attr_req_valid`` and ``attr_valid`` at -69 ps, ``final_west_credit`` and ``spine_west_credit`` at
+-49 ps) and six late beyond 49 ps (at most +50.9 ps).
 
 The finish stage extracts the final database and reads the SPEF back at both corners before its
 reports, which were on pin loads alone before (the cache's clock mean read 0.205 ns there against

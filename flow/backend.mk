@@ -41,6 +41,8 @@ DRT_END_ITERATION ?= 64
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 40
 ECO_REPAIR ?= 0
+ECO_PORT_SKEW ?= 0
+PORT_SKEW_MARGIN_PS ?= 10
 
 # finishing
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -52,7 +54,7 @@ CTS_VARS := THREADS SDC DONT_USE REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT REP
   CTS_BRANCH_BUFFER CTS_BRANCH_PAD_BUFFER CTS_BRANCH_STEP CTS_BRANCH_Y CTS_BRANCH_TOLERANCE_PS \
   CTS_BALANCE_SINKS CTS_PAD_PS CTS_BALANCE_ROUNDS
 ROUTE_VARS := THREADS REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN DRT_END_ITERATION
-ECO_VARS := THREADS ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
+ECO_VARS := THREADS ECO_REPAIR ECO_PORT_SKEW PORT_SKEW_MARGIN_PS CTS_BRANCH_PAD_BUFFER ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
   CLOCK_LAYERS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION
 FINISH_VARS := FILL_CELLS GDS_FILES
 
@@ -87,9 +89,15 @@ route: $(BUILD)/5_route.odb
 # last repairs on extracted wires, with incremental routing
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl flow/scripts/backend_report.tcl \
-	  --values "$(call values,$(ECO_VARS))"
+	  flow/scripts/port_skew.tcl flow/py/abstracts.py $(BLOCK_LEFS) --values "$(call values,$(ECO_VARS))"
 
+# The partitions' current abstracts go into the routed database first
+# (flow/py/abstracts.py): changed obstructions are taken in and repaired by
+# the ECO's detailed route, changed pins stop the stage.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
+	$(OPENROAD) -python -exit flow/py/abstracts.py $(BUILD)/5_route.odb $(BUILD)/5_2_abstracts.odb \
+	  $(TECH_LEF) $(BLOCK_LEFS) > $(BUILD)/logs/5_2_abstracts.log 2>&1 || (cat $(BUILD)/logs/5_2_abstracts.log; exit 1)
+	grep "^abstract:" $(BUILD)/logs/5_2_abstracts.log || true
 	$(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
 	grep -E "^(eco|route|antenna):" $(BUILD)/logs/5_3_eco.log || true
 	cat $(BUILD)/reports/5_3_eco_summary.txt

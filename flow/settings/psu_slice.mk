@@ -51,8 +51,9 @@ REPAIR_TNS = 100
 # detailed route had most of its markers (eolKeepOut and shorts on M2)
 GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.15
 
-# The ECO stage runs with repair off. With repair on (run 10), the repairs
-# (60 cells resized for setup, 25 buffers for slew, 102 hold buffers) left
-# 1,142 markers that 64 detailed route iterations did not reduce, 1,031 of
-# them spacing between the gated clock roots and the M1 and M2 rails.
-ECO_REPAIR = 0
+# The ECO stage repairs on extracted wires. Its first try (run 10) left
+# 1,142 markers, 1,031 of them spacing between the gated clock roots and the
+# M1 and M2 rails, because the clock tree's non-default rules were read back
+# with the routed wires; with the rules taken off before the route (run 11),
+# 131 cells were added and the route ended with no marker in 6 iterations.
+ECO_REPAIR = 1

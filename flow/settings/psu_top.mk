@@ -79,7 +79,13 @@ GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 # edge, which are left to the detailed router.
 GRT_ALLOW_CONGESTION = 1
 
-# The ECO stage runs with repair off: on the slice, its repairs left 1,142
-# detailed route markers at the gated clock roots that the router did not
-# clear (see the slice's settings).
-ECO_REPAIR = 0
+# The ECO stage repairs on extracted wires: the top's routed clock tree came
+# out faster than its estimate and less even (registers 0.497 to 0.595 ns at
+# SS after routing), which left setup at -0.046 ns and hold at -0.043 ns (FF)
+# in the final report of the route without repair. It also routes the top's
+# wires against a partition abstract that changed after the top was routed.
+ECO_REPAIR = 1
+# Registers on port paths clocked more than 49 ps (the 59 ps window less a
+# 10 ps margin) before the mean get pad buffers at their clock pins: the
+# attribute handshake registers were 69 ps early after routing.
+ECO_PORT_SKEW = 1
