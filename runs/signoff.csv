@@ -15,18 +15,18 @@ psu_cache,timed_endpoints,27208
 psu_cache,wire_length_um,247936
 psu_slice,bench_hit_latency_cycles,35
 psu_slice,bench_view_interval_cycles,3
-psu_slice,cell_area_um2,7350.13
+psu_slice,cell_area_um2,7364.58
 psu_slice,core_area_um2,20195.6
 psu_slice,die_area_um2,20834.2
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,-0.003101
+psu_slice,hold_slack_ns,0.00083
 psu_slice,period_ns,1.176
-psu_slice,power_mw,23.0191
-psu_slice,setup_slack_ns,-0.004684
+psu_slice,power_mw,23.0244
+psu_slice,setup_slack_ns,0.025796
 psu_slice,synth_cells,41940
 psu_slice,timed_endpoints,34272
-psu_slice,wire_length_um,380027
+psu_slice,wire_length_um,380347
 psu_top,bench_hit_latency_cycles,35
 psu_top,bench_view_interval_cycles,3
 psu_top,cell_area_um2,6742.97
