@@ -487,19 +487,29 @@ floorplan stage.
 Open items
 ----------
 
-- ``psu_top`` has a detailed route with no marker and no antenna violation (26,387 markers after the
-  first pass, 0 after the 32nd optimization iteration, 3 h 37 min on 8 threads, 16.6 GB at most), but
-  no final database, GDS or sign-off run: its ECO stage and finishing had not run at the end of this
-  pass. Its global route ended with no overflow and +0.004 ns setup and -0.003 ns hold on estimated
-  wires.
-- The top was placed and routed with the slice views of run 9. Run 10's abstract has the same pins,
-  but its obstruction starts 72 nm further west (0.823 um against 0.895 um from the slice's west
-  edge), so the top must be routed again with run 10's views before its GDS can be trusted.
-- The ECO stage with repair on left 1,142 detailed route markers on the slice (run 10), 1,031 of them
-  spacing between gated clock roots and the M1 and M2 rails, and 64 iterations did not reduce them.
-  The nets that its repairs touched were not traced to the clock roots, so the stage runs with repair
-  off at every level but the cache, and the slice keeps its small setup, hold and slew misses
-  (pending rows).
+- The top's placement, clock tree and routes are run 8's (commit 1647d87), made with run 9's slice
+  views. Its ECO stage took in the current slice abstract and Liberty (run 11) and repaired on
+  extracted wires, but the top has not been placed and routed again from its floorplan with them,
+  and its stage stamps were rewritten by hand after the slice views changed, so that make would not
+  rebuild the placement. A clean rebuild from committed files has not been run to confirm that the
+  databases repeat.
+- The top's routed clock tree is faster than its estimate and less even (top registers 0.497 to
+  0.595 ns at SS after routing, 0.602 to 0.644 ns estimated), and the partitions' registers come
+  out earlier than the top's: in flat timing of run 8 (record: ECO stage and sign-off of every
+  level), ``u_slice3``'s view queue is clocked at 0.507 ns against 0.591 ns at the top's launching
+  register, and the view link misses setup by 0.223 ns there. The tree must be balanced on routed
+  parasitics, or the partitions' branches padded after routing, before the top can close flat.
+- The top's ECO route runs all 64 iterations with a few markers left: on the first try (run 8 with
+  the current abstracts) it stood at 4 markers from the 20th to the 42nd iteration, when it was
+  stopped. The markers were not read.
+- The sign-off drop check gives each partition one node at its centre that carries the
+  partition's whole current, so the top's drop reads 2.64% (VDD) and 2.80% (VSS) there, against
+  1.31% and 1.90% at the top's own cells in the same run (``make ir-top-cells``); the partitions'
+  own drops are 0.53% (slice) and 0.45% (cache). No analysis with the partitions' current spread
+  over their supply pins has been run.
+- The cache was not rebuilt with this pass's flow: its stage stamps no longer match (synthesis
+  settings and the ECO script changed since its signed-off run), and its signed-off database is the
+  one of commit 726c0c5.
 - The cache's ECO stage found no net to route again, although its repairs split nets. The detailed
   router and the sign-off routing check found nothing wrong, but the reason was not examined.
 - A detailed route of the slice takes up to 19 GB, and its ECO stage 20 GB, so at most one of them

@@ -15,3 +15,12 @@ checks:
 # spoiled copies of each level's database must fail the checks above
 check-layout-test:
 	bash tests/flow/test_check_layout.sh
+
+# Drop at the top's own cells in the sign-off run's analysis, which gives each
+# partition one node at its centre with the partition's whole current; those
+# nodes are reported apart (scripts/ir_top_cells.py).
+IR_FOLDER ?= build/signoff/psu_top/ir
+IR_PARTITIONS ?= u_slice0 u_slice1 u_slice2 u_slice3 u_cache
+.PHONY: ir-top-cells
+ir-top-cells:
+	$(PYTHON) scripts/ir_top_cells.py $(IR_FOLDER) --supply 0.7 --limit-pct 2 $(foreach name,$(IR_PARTITIONS),--partition $(name))

@@ -32,6 +32,10 @@ slice sign-off run (run 10)    psu_slice signoff    -0.0047  -0.005   -0.0031  n
 top sink groups balanced       psu_top   cts        +0.001   0.000    -0.035   not run    n/a    6,627      1647d87
 top global route, wider pins   psu_top   grt        +0.004   0.000    -0.003   0          n/a    6,743      1647d87
 top detailed route             psu_top   route      not run  not run  not run  0          0      6,743      1647d87
+slice ECO, clock rules off     psu_slice eco        +0.026   0.000    +0.001   n/a        0      7,365      9d25ed4
+slice sign-off run (run 11)    psu_slice signoff    +0.0258  0.000    +0.00083 n/a        0      7,365      9d25ed4
+top sign-off run (run 8)       psu_top   signoff    -0.0463  -0.373   -0.0431  n/a        0      6,743      4276912
+top flat timing (run 8)        psu_top   flat       -0.223   -6.819   -0.043   n/a        n/a    6,743      4276912
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -58,3 +62,9 @@ The detailed route of the slice stopped with DRT-0255 on the pins of two SRAMs, 
 this folder: cache lookup timing, slice product unit, top beat buffers, placement of all levels, the
 routed cache partition and the second pass to GDS. The layout checks and gate-level results of the
 final partitions are the reports that the checks wrote (``*_layout_checks.txt``, ``gate/``).
+
+Run 11 of the slice is run 10's routed database through the ECO stage with repair on and the clock
+tree's non-default rules taken off before its route; its sign-off run ends SIGNOFF PASS (record: ECO
+stage and sign-off of every level). The top's sign-off row is its first full sign-off run, on run 8
+finished with the ECO stage's repair off, and the flat timing row reads the same top netlist with
+slice run 11 and the cache; both are in the same record.
