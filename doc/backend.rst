@@ -499,9 +499,10 @@ Open items
   level), ``u_slice3``'s view queue is clocked at 0.507 ns against 0.591 ns at the top's launching
   register, and the view link misses setup by 0.223 ns there. The tree must be balanced on routed
   parasitics, or the partitions' branches padded after routing, before the top can close flat.
-- The top's ECO route runs all 64 iterations with a few markers left: on the first try (run 8 with
-  the current abstracts) it stood at 4 markers from the 20th to the 42nd iteration, when it was
-  stopped. The markers were not read.
+- The top's ECO route does not converge in time: it stood at 4 markers over the last 15 iterations
+  of a first try and the last nine of a second, and both were stopped before the 64th (the second in
+  its 44th, a pass over the whole die that took over ten minutes), so the top has no repaired
+  database. The markers were not read.
 - The sign-off drop check gives each partition one node at its centre that carries the
   partition's whole current, so the top's drop reads 2.64% (VDD) and 2.80% (VSS) there, against
   1.31% and 1.90% at the top's own cells in the same run (``make ir-top-cells``); the partitions'

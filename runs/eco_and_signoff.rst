@@ -90,3 +90,43 @@ input hold cell 1.09 ns later, and is captured at 0.507 ns inside the slice, whe
 estimate had put the partitions' registers at 0.620 to 0.630 ns. The top's own sign-off, which times
 the slice by its Liberty view, saw -0.046 ns on another path. Flat timing of the top after its ECO
 has not run.
+
+The top's ECO with repair
+-------------------------
+
+The ECO stage of 9d25ed4 ran on the top's run-8 routes with the slice's run-11 abstract and
+Liberty. Its repairs on extracted wires, before its route:
+
+.. code-block:: text
+
+   abstract: psu_slice obstructions updated from build/psu_slice/views/psu_slice.lef on 4 instances (12 boxes -> 12)
+   eco: 186 pins over max slew before the repairs
+   port skew: round 0, 5 early, 6 late (latest +50.9 ps)
+   port skew: round 1, 0 early, 6 late (latest +50.9 ps)
+   [INFO RSZ-0039] Resized 64 instances.
+   [INFO RSZ-0038] Inserted 5 buffers in 225 nets.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -46.287 |    -1172.4 |     -371.0 |    140 | ...
+        201* |       0 |      40 |        0 |      3 |    18 |    +0.0% |   20.745 |    -1044.1 |        0.0 |    140 | scan_out[2]
+          0 |       0 |       0 |            0 |    +0.0% | -43.132 | -797.450 | u_east_merge.u_order.entry[28]$_DFFE_PP_/SI
+      final |       0 |     122 |            0 |    +0.0% |   5.010 |   0.000 | ...
+   eco: 190 cells added, 400 nets to route again
+   eco: non-default rule taken off 80 nets
+
+Its detailed route went 4,453, 595, 438, 143, 107, 91, 73, 75, 75, 40, 22, 20, 20, 11, 10, 10, 7 and
+then 7 to 4 markers, and stood at 4 markers over nine iterations; the 44th iteration, the router's third kind of pass over the whole die, took over ten minutes, and the run
+was stopped there, 2 h 25 min after it started, at the end of this pass. An earlier try of the same
+stage without the port pads, in a folder of its own, stood at 4 markers over its last 15
+iterations and was stopped to free the machine. The markers were not read, so the top has no repaired
+database: its final database, GDS and sign-off run stay those of run 8.
+
+Own checks of the top's run 8
+-----------------------------
+
+On the final database of run 8 the layout checks pass (SLVT 0.11%, utilization 69.6%, channels at
+most 11.93 um, spine 41.04 um, outline ratio 2.035, 1,219 pins in order; ``psu_top_layout_checks.txt``),
+and the four-state reset check of the final netlist with both partitions' final netlists passes
+(four control outputs known after a reset of three edges; ``gate/psu_top_xcheck.txt``). The scan
+shift simulation shifts all 48 chains of the top's netlist with both partitions' final netlists
+(48,257 flops, the longest chain 1,262; ``gate/psu_top_scan_shift.txt``), and the hit latency
+measured in simulation of the same netlists is 35 cycles against the limit of 48
+(``gate/psu_top_latency.txt``).

@@ -36,6 +36,7 @@ slice ECO, clock rules off     psu_slice eco        +0.026   0.000    +0.001   n
 slice sign-off run (run 11)    psu_slice signoff    +0.0258  0.000    +0.00083 n/a        0      7,365      9d25ed4
 top sign-off run (run 8)       psu_top   signoff    -0.0463  -0.373   -0.0431  n/a        0      6,743      4276912
 top flat timing (run 8)        psu_top   flat       -0.223   -6.819   -0.043   n/a        n/a    6,743      4276912
+top ECO with repair (run 8)    psu_top   eco        +0.021   n/a      +0.005   n/a        4      not kept   9d25ed4
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -67,4 +68,5 @@ Run 11 of the slice is run 10's routed database through the ECO stage with repai
 tree's non-default rules taken off before its route; its sign-off run ends SIGNOFF PASS (record: ECO
 stage and sign-off of every level). The top's sign-off row is its first full sign-off run, on run 8
 finished with the ECO stage's repair off, and the flat timing row reads the same top netlist with
-slice run 11 and the cache; both are in the same record.
+slice run 11 and the cache; both are in the same record. The top's ECO row gives the resizer's
+slack on extracted wires before the ECO's route, which was stopped at 4 markers.

@@ -67,9 +67,7 @@ Detailed route
 The detailed route of the top started from the global route above on 8 threads. Its markers fell
 from 26,387 after the first pass to 8,349, 1,953, 778, 366, 183, 101, 74, 24, 21, 6, 2 and 0 over
 32 iterations, mostly end-of-line keep-out and shorts on M2 and M4 in the first passes. It took
-3 h 37 min on 8 threads (16.6 GB at most), and check_antennas found no violation. The ECO stage and
-finishing had not run at the end of this pass, so the top has no final database, GDS, sign-off run,
-flat timing on final layouts or hit latency on final netlists yet.
-
-The top was placed and routed with run 9's slice views. Run 10's abstract has the same pins but a
-slightly larger obstruction at its west edge, so the top must be routed again with run 10's views.
+3 h 37 min on 8 threads (16.6 GB at most), and check_antennas found no violation. It was finished
+with the ECO stage's repair off and judged by its first sign-off run; that run, the ECO with repair
+that followed, and flat timing of this layout are in the record on the ECO stage and sign-off of
+every level.

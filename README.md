@@ -15,44 +15,54 @@ region and the east region.
 
 ## Status
 
-The design is **not signed off**. The cache partition is signed off: its full run of `signoff` on
-the final database ends SIGNOFF PASS with 27 checks passed. The slice partition (run 10) ends
-SIGNOFF FAIL with 25 checks passed, on setup (-0.0047 ns at one endpoint), hold (-0.0031 ns at FF and
--0.00017 ns at TT, scan inputs) and slew (31 pins); these are rows of `signoff/pending`, and its
-register comparison with the RTL now passes. The top has been taken through its clock tree, whose
-groups of registers are now balanced (0.602 to 0.644 ns at SS), a global route with no overflow and
-a detailed route with no marker (32 iterations, 3 h 37 min). Its ECO stage and finishing had not run
-at the end of this pass, so it has no GDS and no sign-off run, and flat timing on final layouts has
-not run. It was placed and routed with the slice views of run 9 and must be routed again with those
-of run 10. The layout checks, the scan shift simulation and the netlist four-state check pass on
-both final partitions.
+The design is **not signed off**. Both partitions are signed off: the cache's full run of `signoff`
+ends SIGNOFF PASS with 27 checks passed (726c0c5), and so does the slice's run 11 (27 checks, setup
++0.0258 ns at SS, hold +0.00083 ns at FF; 8a4ed86), after the ECO stage's repairs were made to route
+(9d25ed4). The top has had its first full sign-off run, on its run 8 (placement, clock tree and
+routes of 1647d87, made with run 9's slice views, ECO repair off): SIGNOFF FAIL with 23 checks passed,
+drc and lvs among them, and macros (the slice abstract changed since), slack (setup -0.0463 ns,
+hold -0.0431 ns), electrical (186 slew pins), clocks (port skew 0.069 ns), ir (2.64% and 2.80%, at
+the partitions' centre nodes) and levels (the slice's run then said FAIL) failing. The top's ECO
+stage with repair, the current abstracts and port-register pads ran on run 8's routes but did not
+finish: its detailed route stood at 4 markers over its last nine iterations and was stopped in its 44th,
+so the top has no repaired database yet. Flat timing of run 8 misses setup by 0.223 ns, where the
+routed tree clocks the partitions earlier than its estimate; the tree must be balanced again on
+routed wires (see the back end document, Open items). The layout checks, the scan shift simulation
+and the netlist four-state check pass on both final partitions and on the top's run 8, whose final
+netlists also give the hit latency of 35 cycles in simulation.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice -0.0047 ns setup, -0.0031 ns hold; top +0.004 ns setup, -0.003 ns hold on global route wires | sign-off runs (726c0c5 cache, 977641b slice), top global route (1647d87) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8 |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
-| Hit latency | at most 48 cycles | 35 cycles (RTL and placed netlists) | testbench `workload`, `make latency-netlist` on placed netlists (0c8188c) |
+| Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 8, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; 46dccdc final) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice (final), 0.1% top (global route) | layout checks, flow summary |
-| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.8% and 57.1% | floorplan, layout checks |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice, 0.11% top (final databases) | layout checks |
+| Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.9% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,058 slice and 42,367 cache routed, 36,993 top at global route | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top not run | sign-off runs |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 36,993 top routed | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.80% (VSS) at the partitions' centre nodes, 1.31% and 1.90% at its own cells | sign-off runs, `make ir-top-cells` (run 8) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice FAIL (slack, with electrical open; 977641b); top not run | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels) | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
 shifted on the final netlist), `make xcheck-netlist` (no control output unknown after reset),
 `make latency-netlist` and `make flat-timing` (both levels flat, with the clock arrival of every
 partition's registers against the top's). Their reports for the final partitions are in `runs/`.
+For the top's static drop, where the sign-off command puts each partition's whole current on one
+node at the partition's centre (a `tool:` row of `signoff/pending`), `make ir-top-cells` reads the
+same analysis at the top's own cells only; it leaves the partitions' supply pins unjudged, and no
+analysis with their current spread over those pins has been run.
 
 ## RTL freeze
 
 The RTL is frozen at commit 23cb9df, the last change to `rtl/`. The runs since then called for
-changes to the flow only: synthesis now keeps every register under its RTL name (abbcc36), and the
-top's clock tree balances its groups of registers (1647d87). Later RTL changes need a reason from a
+changes to the flow only: synthesis now keeps every register under its RTL name (abbcc36), the
+top's clock tree balances its groups of registers (1647d87), and the ECO stage routes its repairs
+without the clock tree's non-default rules, takes in changed partition abstracts and pads early port
+registers (9d25ed4). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The starting utilizations (54% for the slice, 52% for the cache) give these outlines, which can join
@@ -66,8 +76,14 @@ the limits:
 
 ![Routed slice partition](runs/psu_slice_routed.png)
 
-The routed slice partition, from run 10 (commit 977641b): the three plane SRAMs along the north edge,
+The routed slice partition, from run 11 (commit 9d25ed4): the three plane SRAMs along the north edge,
 with their pin edges facing the two channels between them.
+
+![Routed top level](runs/psu_top_routed.png)
+
+The routed top level, run 8 (commit 1647d87, finished at 4276912): the partitions as blocks, the
+top's cells in the spine between the slice rows, the west and east regions and the attribute strip
+above the cache.
 
 ![Routed cache partition](runs/psu_cache_routed.png)
 
