@@ -11,7 +11,11 @@ partition master in the routed database with the partition's current LEF:
 * same outline and pins, other obstructions: the instances are moved to a
   master read from the current LEF and the old master is removed, so that
   the ECO stage's detailed route checks the top's wires against the current
-  obstructions and repairs them;
+  obstructions. A top wire that enters an area the partition has newly
+  obstructed is removed, so that the ECO's detailed route lays the net again
+  from its guides: left in place, the router repaired such a wire by itself
+  for none of nine iterations (the scan net at the corner of one slice in
+  the top's first repair ECO);
 * another outline or other pins: the script fails, since the top must then
   be placed again from its floorplan.
 
@@ -38,6 +42,90 @@ def geometry(master):
     return (master.getWidth(), master.getHeight()), pins, obstructions
 
 
+def subtract(box, cutters):
+    """Parts of box (x1, y1, x2, y2) that no cutter covers."""
+    parts = [box]
+    for cx1, cy1, cx2, cy2 in cutters:
+        kept = []
+        for x1, y1, x2, y2 in parts:
+            if cx1 >= x2 or cx2 <= x1 or cy1 >= y2 or cy2 <= y1:
+                kept.append((x1, y1, x2, y2))
+                continue
+            if y1 < cy1:
+                kept.append((x1, y1, x2, cy1))
+            if cy2 < y2:
+                kept.append((x1, cy2, x2, y2))
+            if x1 < cx1:
+                kept.append((x1, max(y1, cy1), cx1, min(y2, cy2)))
+            if cx2 < x2:
+                kept.append((cx2, max(y1, cy1), x2, min(y2, cy2)))
+        parts = kept
+    return parts
+
+
+def gained(obs_now, obs_used):
+    """Obstructed areas of the current abstract that the old one left open, by layer."""
+    areas = []
+    for layer, *box in obs_now:
+        cutters = [tuple(old) for old_layer, *old in obs_used if old_layer == layer]
+        areas.extend((layer, part) for part in subtract(tuple(box), cutters))
+    return areas
+
+
+def placed(inst, layer, box):
+    """A master box in the block's coordinates."""
+    transform = inst.getTransform()
+    low = odb.Point(box[0], box[1])
+    high = odb.Point(box[2], box[3])
+    transform.apply(low)
+    transform.apply(high)
+    return layer, (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+
+
+def wire_boxes(wire):
+    """(layer, box) of every wire segment and via enclosure of a routed net."""
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None:
+                    continue
+                x = (shape.xMin() + shape.xMax()) // 2
+                y = (shape.yMin() + shape.yMax()) // 2
+                for box in via.getBoxes():
+                    boxes.append((box.getTechLayer().getName(),
+                                  (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+            else:
+                boxes.append((shape.getTechLayer().getName(),
+                              (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return boxes
+
+
+def remove_entering_wires(block, areas):
+    """Removes the wire of every signal net that overlaps one of areas [(inst, layer, box)]."""
+    removed = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None:
+            continue
+        for layer, (x1, y1, x2, y2) in wire_boxes(wire):
+            hit = next((inst for inst, area_layer, (a1, b1, a2, b2) in areas
+                        if area_layer == layer and x1 < a2 and x2 > a1 and y1 < b2 and y2 > b1), None)
+            if hit is not None:
+                print(f"abstract: wire of {net.getName()} removed, it enters the area that "
+                      f"{hit} newly obstructs on {layer}")
+                odb.dbWire.destroy(wire)
+                removed += 1
+                break
+    return removed
+
+
 def main():
     source, target, tech_lef = sys.argv[1:4]
     block_lefs = sys.argv[4:]
@@ -45,6 +133,7 @@ def main():
     odb.read_db(db, source)
     block = db.getChip().getBlock()
     status = 0
+    new_areas = []
     for path in block_lefs:
         scratch = odb.dbDatabase.create()
         odb.read_lef(scratch, tech_lef)
@@ -79,8 +168,13 @@ def main():
                     status = 1
             if status == 0:
                 odb.dbMaster.destroy(used)
+            areas = gained(obs_now, obs_used)
+            new_areas.extend((inst.getName(), *placed(inst, layer, box)) for inst in insts for layer, box in areas)
             print(f"abstract: {name} obstructions updated from {path} on {len(insts)} instances "
-                  f"({len(obs_used)} boxes -> {len(obs_now)})")
+                  f"({len(obs_used)} boxes -> {len(obs_now)}, {len(areas)} newly obstructed areas)")
+    if new_areas:
+        removed = remove_entering_wires(block, new_areas)
+        print(f"abstract: {removed} wires removed for the ECO's detailed route")
     odb.write_db(db, target)
     sys.exit(status)
 

@@ -203,30 +203,84 @@ if {$::env(ECO_REPAIR)} {
   # The router can stop on a pin of an untouched net that has lost its
   # access point beside a moved cell (DRT-1231). That net's wire is removed
   # and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
-        -save_guide_updates -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
-    if {$attempt == 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: wire of [$net getName] removed, pin $pin has no access point"
+  proc eco_route {} {
+    global build block
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+          -save_guide_updates -verbose 1
+      } message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
+      if {$attempt == 3 || ![llength $pins]} {
+        error $message
+      }
+      foreach {line pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "eco: wire of [$net getName] removed, pin $pin has no access point"
+        }
       }
     }
+    return [llength [regexp -all -inline -line {^\s*violation type} [exec cat $build/reports/5_3_eco_drc.rpt]]]
   }
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $build/reports/5_3_eco_drc.rpt]]]
+
+  # signal nets named at the markers of a route's report
+  proc marker_nets {report} {
+    global block
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
+      foreach source [split [string trim $sources] " "] {
+        if {![string match net:* $source]} {
+          continue
+        }
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map [list \\ {}] $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: net $name of $report is not in the design"
+        }
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    return $nets
+  }
+
+  # Markers that the route leaves after ECO_DRT_END_ITERATION iterations
+  # stood still over its last iterations on the top (4 markers from the
+  # 35th to the 44th iteration of its repair ECO on run 8), while each of
+  # those iterations took up to 24 minutes. The wires of the signal nets at
+  # the markers are removed and those nets are routed again from their
+  # guides, up to ECO_RIP_ROUNDS times.
+  set violations [eco_route]
   puts "route: $violations violations"
+  for {set round 1} {$violations > 0 && $round <= $::env(ECO_RIP_ROUNDS)} {incr round} {
+    file copy -force $build/reports/5_3_eco_drc.rpt $build/reports/5_3_eco_drc_before_round$round.rpt
+    set nets [marker_nets $build/reports/5_3_eco_drc.rpt]
+    set ripped 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: round $round, wire of $name removed"
+        incr ripped
+      }
+    }
+    puts "eco: round $round, wires of $ripped nets at $violations markers removed"
+    if {!$ripped} {
+      break
+    }
+    set violations [eco_route]
+    puts "route: $violations violations after round $round"
+  }
   check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
   puts "antenna: [ant::antenna_violation_count] nets"
 } else {
