@@ -1,5 +1,6 @@
 # threads of every stage, pinned so that runs repeat
-THREADS = 8
+# 12 threads from run 9 on (runs repeat exactly only at a fixed count)
+THREADS = 12
 
 # synthesis
 TOP = psu_top
@@ -89,3 +90,7 @@ ECO_REPAIR = 1
 # 10 ps margin) before the mean get pad buffers at their clock pins: the
 # attribute handshake registers were 69 ps early after routing.
 ECO_PORT_SKEW = 1
+# The ECO's detailed route on run 8 stood at 4 markers from its 35th to its
+# 44th iteration, up to 24 minutes each. It stops at 30 iterations here; the
+# nets at what markers remain are then routed again (ECO_RIP_ROUNDS).
+ECO_DRT_END_ITERATION = 30
