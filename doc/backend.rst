@@ -124,11 +124,14 @@ Setting                     Value                         Use
 ``DRT_END_ITERATION``       64                            detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
+``GRT_LOCK_CLOCK_CELLS``    0 (top 1)                     clock tree cells locked in that stage
 ``ECO_REPAIR``              0 (every level sets 1)        repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
 ``ECO_PORT_SKEW``           0 (top 1)                     pads at early port registers' clock pins
 ``PORT_SKEW_MARGIN_PS``     10                            margin inside the port window
+``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 30)    iterations of the ECO's detailed route
+``ECO_RIP_ROUNDS``          2                             rounds that route the nets at markers again
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
 
@@ -139,9 +142,16 @@ Signals are routed on M2 to M6 and clocks on M5 and M6. Global routing reduces t
 layer by 5% only (``GRT_ADJUSTMENT``). The slice's input link puts about 400 input buffers and their
 hold buffers in the south-west corner, next to the view pins, and with the platform's 25% reduction
 that corner overflowed while the die as a whole used under a third of its tracks (see the run record).
-After global routing, wires are estimated from the routes and setup and hold are repaired again, then
-the changed nets are routed incrementally. Detailed routing starts only from a global route with no
-overflow.
+After global routing, wires are estimated from the routes and setup and hold are repaired again,
+then the changed nets are routed incrementally. At the top (``GRT_LOCK_CLOCK_CELLS`` = 1) the clock
+tree's cells (every cell that drives a clock net, and the tree's dummy loads) are locked while the
+repaired cells are legalised; the partitions leave it off, so that their signed-off databases
+rebuild as they were. A clock net with a moved pin is routed again by the incremental route, and on
+the top's run 9, where 27 tree cells had moved in that legalisation, it laid ``clknet_1_0_0_clk`` mostly on
+M2 to M4 instead of the clock layers, which took the latest register from 0.625 ns to 0.708 ns at SS
+and hold to -0.086 ns at FF (-41 ns in all). That run was stopped before its detailed route. The
+incremental route takes the same congestion allowance as the first (``GRT_ALLOW_CONGESTION``) and
+says whether it left any. Detailed routing starts only from a global route with no overflow.
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs and finds nothing, and no diode is inserted.
 
@@ -186,6 +196,22 @@ another outline or other pins stops the stage, because the top must then be plac
 needs ``ECO_REPAIR`` = 1 to route, and stops otherwise. The check was seen to fail on a copy of the
 slice abstract with one pin moved by 48 nm (``abstract: psu_slice FAIL, outline or pins differ``,
 exit status 1).
+
+A top wire that overlaps an area that a partition newly obstructs is removed by the same script, so
+that the detailed route lays that net again from its guides. On the top's run 8 against slice run
+11, whose obstructions begin 72 nm further left, this was one scan net (``net18544``), which jogged
+up to 23 nm into ``u_slice3``'s new obstruction at its corner. In the repair ECO before this change,
+the route stood at 4 markers from its 35th to its 44th iteration (M2 and M3 shorts among them, at
+layers where that net's wire entered the obstruction; the report of those markers was not written,
+since the run was stopped), and each late iteration took up to 24 minutes.
+
+The detailed route stops after ``ECO_DRT_END_ITERATION`` iterations (the top sets 30). If markers
+remain, the wires of the signal nets that the marker report names are removed and those nets are
+routed again from their guides, up to ``ECO_RIP_ROUNDS`` times; the report before each round is kept
+as ``5_3_eco_drc_before_roundN.rpt``. Supply nets, cells and obstructions named at a marker are left
+as they are. The report's net names were read back against a slice database (names with escaped
+brackets found, supply nets left out), and an unknown net name stops the stage. These rounds have not
+yet run on a design that needed them.
 
 At the top (``ECO_PORT_SKEW`` = 1), ``flow/scripts/port_skew.tcl`` runs first. Port budgets count
 from the mean clock arrival of all registers, and the specification keeps the registers on port paths

@@ -217,6 +217,17 @@ buffer that drives the partition pin. Every output has a load of 10 fF, which is
 wire between a port and the first repeater at a partition pin on the spine, and a short run to the
 neighbouring unit's port buffer at the top.
 
+The top's SDC also sets ``set_max_transition 320`` on the design (commit a283ff8), which is the ASAP7
+cells' own limit at every corner. The partitions' timing views carry no slew limit on their input
+pins, so without it the top's nets into the partitions were limited by nothing: the top's run 8 had
+1,887 partition input pins over 320 ps at SS (an own ``sta`` run on its final netlist and SPEF with the
+limit added; up to 1.54 ns on ``view_data``), which neither the top's repairs nor its sign-off saw,
+and flat timing put 1.09 ns of wire and input-cell delay on the worst ``view_data`` path into
+``u_slice3``. Behind every partition input pin there is an ASAP7 cell with that limit. With the limit,
+the top's placement repair buffered 1,275 nets with 3,701 buffers (run 9), against 608 nets and 1,646
+buffers without it (run 8). The partition SDCs still assume ``BUFx4_ASAP7_75t_R`` at their inputs,
+which is sharper than 320 ps; flat timing measures the difference.
+
 A partition's timing views must be written without the driver on ``clk``, because
 ``write_timing_model`` adds the delay of the clock port's driving cell to every arc of the view. The
 partition SDC files leave that driver out when the environment variable ``PSU_VIEWS`` is set, and the

@@ -94,3 +94,6 @@ ECO_PORT_SKEW = 1
 # 44th iteration, up to 24 minutes each. It stops at 30 iterations here; the
 # nets at what markers remain are then routed again (ECO_RIP_ROUNDS).
 ECO_DRT_END_ITERATION = 30
+# The clock tree's cells stay in place while the global route stage
+# legalises its repairs (see flow/scripts/route.tcl, run 9).
+GRT_LOCK_CLOCK_CELLS = 1
