@@ -513,22 +513,30 @@ floorplan stage.
 Open items
 ----------
 
-- The top's placement, clock tree and routes are run 8's (commit 1647d87), made with run 9's slice
-  views. Its ECO stage took in the current slice abstract and Liberty (run 11) and repaired on
-  extracted wires, but the top has not been placed and routed again from its floorplan with them,
-  and its stage stamps were rewritten by hand after the slice views changed, so that make would not
-  rebuild the placement. A clean rebuild from committed files has not been run to confirm that the
-  databases repeat.
-- The top's routed clock tree is faster than its estimate and less even (top registers 0.497 to
-  0.595 ns at SS after routing, 0.602 to 0.644 ns estimated), and the partitions' registers come
-  out earlier than the top's: in flat timing of run 8 (record: ECO stage and sign-off of every
-  level), ``u_slice3``'s view queue is clocked at 0.507 ns against 0.591 ns at the top's launching
-  register, and the view link misses setup by 0.223 ns there. The tree must be balanced on routed
-  parasitics, or the partitions' branches padded after routing, before the top can close flat.
-- The top's ECO route does not converge in time: it stood at 4 markers over the last 15 iterations
-  of a first try and the last nine of a second, and both were stopped before the 64th (the second in
-  its 44th, a pass over the whole die that took over ten minutes), so the top has no repaired
-  database. The markers were not read.
+- The top's last judged layout is run 8 (commit 1647d87, run 9's slice views), which cannot be
+  closed by an ECO: its nets into the partitions were not slew-limited (see the constraints
+  document, Drivers and loads). Run 9 is placed and routed again from the floorplan with slice run
+  11's views and the slew limit (a283ff8, 6d0b728), by make from committed settings. Its detailed
+  route, ECO stage, finish, sign-off run, flat timing and own checks have not run to the end yet.
+- The partitions' timing views still carry no ``max_transition`` on their input pins; the limit is
+  set by the top's SDC instead. Whether the top's repeaters bring the partitions' input paths within
+  their budgets is for flat timing of run 9 to show.
+- The top's routed clock tree was faster than its estimate and less even on run 8 (top registers
+  0.497 to 0.595 ns at SS after routing, 0.602 to 0.644 ns estimated). In flat timing of run 8,
+  ``u_slice3``'s view queue was clocked at 0.507 ns against 0.591 ns at the top's launching
+  register. Run 9's routed tree has not been measured yet; the ECO stage pads early port registers
+  but does not rebalance the tree.
+- The ECO stage's new route handling (wires that enter a new partition obstruction removed before
+  the route, nets at remaining markers routed again in rounds) has not yet run on a design that
+  needed it: on run 8 it was stopped within minutes, when run 9 was started.
+- The slice's global route stamp no longer matches its inputs, since ``flow/scripts/route.tcl``
+  changed (6d0b728). With the slice's settings (``GRT_ALLOW_CONGESTION`` and ``GRT_LOCK_CLOCK_CELLS``
+  both 0) the stage runs the same commands as before, but that was not confirmed by running it: a
+  make of the slice would redo its global and detailed route. Its ECO and finish stages were run
+  again with the ECO script of 07250bc and gave the same DEF, netlist and SPEF as run 11 (but for the
+  SPEF's date line). The new GDS differed from the signed-off one from its 18th byte, where the
+  stream's date stands, and was not compared further; the signed-off GDS was put back, since the
+  sign-off record names its hash, and the DEF that both are streamed from is the same.
 - The sign-off drop check gives each partition one node at its centre that carries the
   partition's whole current, so the top's drop reads 2.64% (VDD) and 2.80% (VSS) there, against
   1.31% and 1.90% at the top's own cells in the same run (``make ir-top-cells``); the partitions'

@@ -37,6 +37,10 @@ slice sign-off run (run 11)    psu_slice signoff    +0.0258  0.000    +0.00083 n
 top sign-off run (run 8)       psu_top   signoff    -0.0463  -0.373   -0.0431  n/a        0      6,743      4276912
 top flat timing (run 8)        psu_top   flat       -0.223   -6.819   -0.043   n/a        n/a    6,743      4276912
 top ECO with repair (run 8)    psu_top   eco        +0.021   n/a      +0.005   n/a        4      not kept   9d25ed4
+top slew limit, placed (run 9) psu_top   place      +0.003   0.000    not run  not run    n/a    6,030      a283ff8
+top clock tree (run 9)         psu_top   cts        +0.012   0.000    -0.004   not run    n/a    7,329      a283ff8
+top global route, tree moved   psu_top   grt        -0.000   -0.000   -0.086   0          n/a    not kept   a283ff8
+top global route, tree locked  psu_top   grt        +0.002   0.000    +0.004   0          n/a    7,427      6d0b728
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -70,3 +74,15 @@ stage and sign-off of every level). The top's sign-off row is its first full sig
 finished with the ECO stage's repair off, and the flat timing row reads the same top netlist with
 slice run 11 and the cache; both are in the same record. The top's ECO row gives the resizer's
 slack on extracted wires before the ECO's route, which was stopped at 4 markers.
+
+Run 9 of the top is placed again from its floorplan with slice run 11's views and with the top SDC's
+slew limit on the design (320 ps, the cells' own), which the partitions' input pins lacked: its
+placement repair buffered 1,275 nets with 3,701 buffers, against 608 nets and 1,646 buffers in run
+8. Its first global route stage ended with GRT-0116 in the incremental route after the repairs; with
+the congestion allowance also on that route (the working tree of a283ff8 with that change), the
+stage ended without congestion, but its legalisation had moved 27 clock tree cells and pins of 52
+clock nets, and the incremental route laid one of those nets, ``clknet_1_0_0_clk``, mostly on M2 to
+M4: the latest register came to 0.708 ns at SS (hold TNS -41 ns, 0.173 ns of skew), so its detailed
+route was stopped after two minutes. With the tree's cells locked (6d0b728) the stage ends with
+0.091 ns of skew at SS, as before its repairs. The hold column of the clock tree row is the stage's
+own figure at FF.

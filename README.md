@@ -18,18 +18,22 @@ region and the east region.
 The design is **not signed off**. Both partitions are signed off: the cache's full run of `signoff`
 ends SIGNOFF PASS with 27 checks passed (726c0c5), and so does the slice's run 11 (27 checks, setup
 +0.0258 ns at SS, hold +0.00083 ns at FF; 8a4ed86), after the ECO stage's repairs were made to route
-(9d25ed4). The top has had its first full sign-off run, on its run 8 (placement, clock tree and
-routes of 1647d87, made with run 9's slice views, ECO repair off): SIGNOFF FAIL with 23 checks passed,
-drc and lvs among them, and macros (the slice abstract changed since), slack (setup -0.0463 ns,
-hold -0.0431 ns), electrical (186 slew pins), clocks (port skew 0.069 ns), ir (2.64% and 2.80%, at
-the partitions' centre nodes) and levels (the slice's run then said FAIL) failing. The top's ECO
-stage with repair, the current abstracts and port-register pads ran on run 8's routes but did not
-finish: its detailed route stood at 4 markers over its last nine iterations and was stopped in its 44th,
-so the top has no repaired database yet. Flat timing of run 8 misses setup by 0.223 ns, where the
-routed tree clocks the partitions earlier than its estimate; the tree must be balanced again on
-routed wires (see the back end document, Open items). The layout checks, the scan shift simulation
-and the netlist four-state check pass on both final partitions and on the top's run 8, whose final
-netlists also give the hit latency of 35 cycles in simulation.
+(9d25ed4). The top's only full sign-off run so far is on its run 8 (placement, clock tree and routes
+of 1647d87, made with run 9's slice views, ECO repair off): SIGNOFF FAIL with 23 checks passed, drc
+and lvs among them, and macros (the slice abstract changed since), slack (setup -0.0463 ns, hold
+-0.0431 ns), electrical (186 slew pins), clocks (port skew 0.069 ns), ir (2.64% and 2.80%, at the
+partitions' centre nodes) and levels (the slice's run then said FAIL) failing.
+
+Run 8 cannot be closed by an ECO: the partitions' timing views have no slew limit on their input
+pins, and with the limit that the top's SDC now sets on the design (a283ff8) an own `sta` run finds
+1,887 partition input pins over 320 ps on run 8, up to 1.54 ns, which is where flat timing of run 8
+misses setup by 0.223 ns. The top is therefore being placed and routed again from its floorplan (run
+9) with slice run 11's views: its placement repair buffered 1,275 nets with 3,701 buffers, and with
+the clock tree's cells locked in the global route stage (6d0b728) it reached setup +0.002 ns and hold
++0.004 ns (FF) on global routes with no overflow. Its detailed route, ECO, sign-off and flat timing
+are still to come (see the back end document, Open items). The layout checks, the scan shift
+simulation and the netlist four-state check pass on both final partitions and on the top's run 8,
+whose final netlists also give the hit latency of 35 cycles in simulation.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
