@@ -130,6 +130,8 @@ Setting                     Value                         Use
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
 ``ECO_PORT_SKEW``           0 (top 1)                     pads at early port registers' clock pins
 ``PORT_SKEW_MARGIN_PS``     10                            margin inside the port window
+``ECO_BRANCH_SKEW``         0 (top 1)                     pads at early partition clock branches
+``ECO_BRANCH_PADS_MAX``     3                             at most this many pads a branch
 ``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 30)    iterations of the ECO's detailed route
 ``ECO_RIP_ROUNDS``          2                             rounds that route the nets at markers again
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
@@ -224,6 +226,25 @@ is only reported. On the top's routed database before the ECO (run 8) it found 1
 port paths, five early beyond 49 ps (the attribute handshake registers ``attr_credit``,
 ``attr_req_valid`` and ``attr_valid`` at -69 ps, ``final_west_credit`` and ``spine_west_credit`` at
 -49 ps) and six late beyond 49 ps (at most +50.9 ps).
+
+With ``ECO_BRANCH_SKEW`` = 1 (the top), ``flow/scripts/branch_skew.tcl`` runs next. The clock tree
+stage balances each partition's branch with the partition's insertion delay from its own final
+report, which is made with a ``BUFx4`` on the partition's clock port, as its SDC says, while the top
+drives the pin with a branch of ``BUFx16f``. The slice's timing view, written without that driver,
+puts its tree between 203.3 and 278.0 ps (rise, SS) against 232 to 294 ps (mean 267 ps) in its
+report. On the global routes of run 9, flat timing (a development run on the global route's
+parasitics, ``build/flat_run9_grt``) put the registers of ``u_slice1``, ``u_slice3`` and ``u_cache`` 33
+to 36 ps before the top's mean, and slice-to-top paths missed hold at FF by up to 4.9 ps. The script
+takes each partition's registers to be clocked at its clock pin's arrival plus the middle of its
+slow view's clock tree path range (240.6 ps for the slice, 230.2 ps for the cache), and puts pad
+buffers (``CTS_BRANCH_PAD_BUFFER``) at the root of each branch whose registers are early by more
+than half a pad (``CTS_PAD_PS`` / 2), up to ``ECO_BRANCH_PADS_MAX``. It legalises nothing else: a
+detailed placement with every cell locked runs first, because ``insert_buffer`` stopped with a
+floating point exception in the detailed placer at the branch roots without one. Tried on run 9's
+global route database with its estimates, it found the partitions 30.2 to 38.7 ps early, added 8
+pads and left them between -6.7 and +11.5 ps, with setup +0.95 ps at SS and hold +4.75 ps at FF
+before any repair. The clock tree stage still uses the reports' figure; it is to take the views'
+figure when the top's tree is next built.
 
 The finish stage extracts the final database and reads the SPEF back at both corners before its
 reports, which were on pin loads alone before (the cache's clock mean read 0.205 ns there against

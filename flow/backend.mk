@@ -45,6 +45,9 @@ ECO_SETUP_MARGIN ?= 40
 ECO_REPAIR ?= 0
 ECO_PORT_SKEW ?= 0
 PORT_SKEW_MARGIN_PS ?= 10
+# pads at the root of early partition clock branches, at most this many a branch
+ECO_BRANCH_SKEW ?= 0
+ECO_BRANCH_PADS_MAX ?= 3
 # the ECO's detailed route, then rounds that route the nets at its markers again
 ECO_DRT_END_ITERATION ?= $(DRT_END_ITERATION)
 ECO_RIP_ROUNDS ?= 2
@@ -59,7 +62,7 @@ CTS_VARS := THREADS SDC DONT_USE REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT REP
   CTS_BRANCH_BUFFER CTS_BRANCH_PAD_BUFFER CTS_BRANCH_STEP CTS_BRANCH_Y CTS_BRANCH_TOLERANCE_PS \
   CTS_BALANCE_SINKS CTS_PAD_PS CTS_BALANCE_ROUNDS
 ROUTE_VARS := THREADS REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_LOCK_CLOCK_CELLS DRT_END_ITERATION
-ECO_VARS := THREADS ECO_REPAIR ECO_PORT_SKEW PORT_SKEW_MARGIN_PS CTS_BRANCH_PAD_BUFFER ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
+ECO_VARS := THREADS ECO_REPAIR ECO_PORT_SKEW PORT_SKEW_MARGIN_PS ECO_BRANCH_SKEW ECO_BRANCH_PADS_MAX CTS_PAD_PS CTS_BRANCH_PAD_BUFFER ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
   CLOCK_LAYERS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION ECO_DRT_END_ITERATION ECO_RIP_ROUNDS
 FINISH_VARS := FILL_CELLS GDS_FILES
 
@@ -94,7 +97,9 @@ route: $(BUILD)/5_route.odb
 # last repairs on extracted wires, with incremental routing
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl flow/scripts/backend_report.tcl \
-	  flow/scripts/port_skew.tcl flow/py/abstracts.py $(BLOCK_LEFS) --values "$(call values,$(ECO_VARS))"
+	  flow/scripts/port_skew.tcl flow/py/abstracts.py $(BLOCK_LEFS) \
+	  $(if $(filter 1,$(ECO_BRANCH_SKEW)),flow/scripts/branch_skew.tcl $(BLOCK_LIBS_SLOW)) \
+	  --values "$(call values,$(ECO_VARS))"
 
 # The partitions' current abstracts go into the routed database first
 # (flow/py/abstracts.py): changed obstructions are taken in and repaired by

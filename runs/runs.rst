@@ -41,6 +41,7 @@ top slew limit, placed (run 9) psu_top   place      +0.003   0.000    not run  n
 top clock tree (run 9)         psu_top   cts        +0.012   0.000    -0.004   not run    n/a    7,329      a283ff8
 top global route, tree moved   psu_top   grt        -0.000   -0.000   -0.086   0          n/a    not kept   a283ff8
 top global route, tree locked  psu_top   grt        +0.002   0.000    +0.004   0          n/a    7,427      6d0b728
+top flat timing, GRT (run 9)   psu_top   flat       +0.008   0.000    -0.0055  n/a        n/a    7,427      6d0b728
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -86,3 +87,12 @@ M4: the latest register came to 0.708 ns at SS (hold TNS -41 ns, 0.173 ns of ske
 route was stopped after two minutes. With the tree's cells locked (6d0b728) the stage ends with
 0.091 ns of skew at SS, as before its repairs. The hold column of the clock tree row is the stage's
 own figure at FF.
+
+The flat timing row of run 9 is a development run of the flat timing script on the top's netlist and
+the global route's parasitics written from that database, with slice run 11 and the cache
+(``flat_timing_run9_grt.txt``): setup +8.2 ps at SS and hold +15.1 ps at SS and -5.5 ps at FF (109
+endpoints, input ports and slice outputs into the top), against -223.4 ps of setup on run 8's final
+layout. Its partition registers were clocked 33 to 36 ps before the top's mean in three of five
+partitions, which the ECO stage's branch pads (``flow/scripts/branch_skew.tcl``) address; only the
+scan crossings exceeded their outside budget (823.9 ps against 705.6 ps, in func mode, +47.3 ps of
+slack).

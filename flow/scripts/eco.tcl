@@ -112,6 +112,9 @@ if {$::env(ECO_REPAIR)} {
   if {$::env(ECO_PORT_SKEW)} {
     source flow/scripts/port_skew.tcl
   }
+  if {$::env(ECO_BRANCH_SKEW)} {
+    source flow/scripts/branch_skew.tcl
+  }
   # No parasitics source is set yet, so repair_design warns (EST-0027) and
   # keeps the read SPEF on every net. Rerouting moved slews by up to 1%, so
   # it repairs with a margin.

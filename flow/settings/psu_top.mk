@@ -97,3 +97,7 @@ ECO_DRT_END_ITERATION = 30
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
+# Partition branches padded on extracted wires against the partitions' own
+# timing views (flow/scripts/branch_skew.tcl): on run 9's global routes the
+# partitions' registers came 30 to 39 ps before the top's.
+ECO_BRANCH_SKEW = 1
