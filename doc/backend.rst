@@ -125,6 +125,7 @@ Setting                     Value                         Use
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
 ``GRT_LOCK_CLOCK_CELLS``    0 (top 1)                     clock tree cells locked in that stage
+``GRT_SPLIT_INCREMENTAL``   0 (top 1)                     design and timing repairs routed apart
 ``ECO_REPAIR``              0 (every level sets 1)        repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
@@ -149,11 +150,15 @@ then the changed nets are routed incrementally. At the top (``GRT_LOCK_CLOCK_CEL
 tree's cells (every cell that drives a clock net, and the tree's dummy loads) are locked while the
 repaired cells are legalised; the partitions leave it off, so that their signed-off databases
 rebuild as they were. A clock net with a moved pin is routed again by the incremental route, and on
-the top's run 9, where 27 tree cells had moved in that legalisation, it laid ``clknet_1_0_0_clk`` mostly on
-M2 to M4 instead of the clock layers, which took the latest register from 0.625 ns to 0.708 ns at SS
-and hold to -0.086 ns at FF (-41 ns in all). That run was stopped before its detailed route. The
-incremental route takes the same congestion allowance as the first (``GRT_ALLOW_CONGESTION``) and
-says whether it left any. Detailed routing starts only from a global route with no overflow.
+the top's run 9, where 27 tree cells had moved in that legalisation, it laid ``clknet_1_0_0_clk``
+mostly on M2 to M4 instead of the clock layers, which took the latest register from 0.625 ns to
+0.708 ns at SS and hold to -0.086 ns at FF (-41 ns in all). That run was stopped before its detailed
+route. The incremental route takes the same congestion allowance as the first
+(``GRT_ALLOW_CONGESTION``) and says whether it left any. With ``GRT_SPLIT_INCREMENTAL`` = 1 (the
+top, from run 10) the slew and capacitance repairs are legalised and routed in an incremental route
+of their own before the timing repairs start a second one: with all repairs in one, run 10 stopped
+in its first setup repair with GRT-0229, an edge whose usage read 65535 (a count that went below
+zero), in the crowded spine. Detailed routing starts only from a global route with no overflow.
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs and finds nothing, and no diode is inserted.
 
@@ -233,18 +238,18 @@ report, which is made with a ``BUFx4`` on the partition's clock port, as its SDC
 drives the pin with a branch of ``BUFx16f``. The slice's timing view, written without that driver,
 puts its tree between 203.3 and 278.0 ps (rise, SS) against 232 to 294 ps (mean 267 ps) in its
 report. On the global routes of run 9, flat timing (a development run on the global route's
-parasitics, ``build/flat_run9_grt``) put the registers of ``u_slice1``, ``u_slice3`` and ``u_cache`` 33
-to 36 ps before the top's mean, and slice-to-top paths missed hold at FF by up to 4.9 ps. The script
-takes each partition's registers to be clocked at its clock pin's arrival plus the middle of its
-slow view's clock tree path range (240.6 ps for the slice, 230.2 ps for the cache), and puts pad
+parasitics, ``build/flat_run9_grt``) put the registers of ``u_slice1``, ``u_slice3`` and ``u_cache``
+33 to 36 ps before the top's mean, and slice-to-top paths missed hold at FF by up to 4.9 ps. The
+script takes each partition's registers to be clocked at its clock pin's arrival plus the middle of
+its slow view's clock tree path range (240.6 ps for the slice, 230.2 ps for the cache), and puts pad
 buffers (``CTS_BRANCH_PAD_BUFFER``) at the root of each branch whose registers are early by more
 than half a pad (``CTS_PAD_PS`` / 2), up to ``ECO_BRANCH_PADS_MAX``. It legalises nothing else: a
 detailed placement with every cell locked runs first, because ``insert_buffer`` stopped with a
 floating point exception in the detailed placer at the branch roots without one. Tried on run 9's
 global route database with its estimates, it found the partitions 30.2 to 38.7 ps early, added 8
 pads and left them between -6.7 and +11.5 ps, with setup +0.95 ps at SS and hold +4.75 ps at FF
-before any repair. The clock tree stage still uses the reports' figure; it is to take the views'
-figure when the top's tree is next built.
+before any repair. From run 10 the clock tree stage takes the same figure
+(``flow/scripts/partition_clock.tcl``), so the ECO's pads are left to what routing changes.
 
 The finish stage extracts the final database and reads the SPEF back at both corners before its
 reports, which were on pin loads alone before (the cache's clock mean read 0.205 ns there against
@@ -260,14 +265,19 @@ Partition clock branches at the top
 -----------------------------------
 
 The top's own registers get a tree from ``clock_tree_synthesis`` with the partition clock pins taken
-off. Each partition pin then gets a branch of its own from the clock port, with ``CTS_BRANCH_BUFFER``
-every ``CTS_BRANCH_STEP`` (60 um) along the spine row (``CTS_BRANCH_Y``). The partition's registers are
-clocked the branch delay plus the partition's own mean arrival, read from the partition's final report.
-Branches that arrive early are padded at their root with ``CTS_BRANCH_PAD_BUFFER`` cells, and the top's
-register tree is padded at its root, until every group lies within ``CTS_BRANCH_TOLERANCE_PS`` (8 ps)
-of the latest one. The clock port's delay follows its load, and the first root pad moved every branch
-45 to 75 ps earlier, so branches and root are padded in up to four rounds
-(``flow/scripts/clock_branches.tcl``).
+off. Each partition pin then gets a branch of its own from the clock port, with
+``CTS_BRANCH_BUFFER`` every ``CTS_BRANCH_STEP`` (60 um) along the spine row (``CTS_BRANCH_Y``). The
+partition's registers are clocked the branch delay plus the middle of the clock tree path range of
+the partition's slow timing view (``flow/scripts/partition_clock.tcl``: 240.6 ps for the slice,
+230.2 ps for the cache). Up to run 9 it was the partition's own mean arrival from its final report
+(0.267 ns for the slice), which is measured with a ``BUFx4`` on the partition's clock port, as the
+partition's SDC says; the top drives the pin with ``BUFx16f`` branches, and the views, written
+without that driver, see the tree about 26 ps faster. On run 9's global routes the partitions'
+registers then came 30 to 39 ps before the top's. Branches that arrive early are padded at their
+root with ``CTS_BRANCH_PAD_BUFFER`` cells, and the top's register tree is padded at its root, until
+every group lies within ``CTS_BRANCH_TOLERANCE_PS`` (8 ps) of the latest one. The clock port's delay
+follows its load, and the first root pad moved every branch 45 to 75 ps earlier, so branches and
+root are padded in up to four rounds (``flow/scripts/clock_branches.tcl``).
 
 Sink groups at the top
 ----------------------

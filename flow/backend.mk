@@ -26,7 +26,7 @@ CTS_BRANCH_TOLERANCE_PS ?= 8
 CTS_BALANCE_SINKS ?= 0
 CTS_PAD_PS ?= 18
 CTS_BALANCE_ROUNDS ?= 2
-BLOCK_CLOCK_SUMMARIES ?=
+BLOCK_LIBS_SLOW ?=
 
 # routing
 GRT_ADJUSTMENT ?= 0.05
@@ -37,6 +37,8 @@ GRT_HOLD_MARGIN ?= 5
 GRT_SLEW_MARGIN ?= 15
 # clock tree cells locked while the global route stage legalises its repairs
 GRT_LOCK_CLOCK_CELLS ?= 0
+# design and timing repairs of the global route stage in incremental routes of their own
+GRT_SPLIT_INCREMENTAL ?= 0
 DRT_END_ITERATION ?= 64
 
 # ECO on the routed database
@@ -61,7 +63,7 @@ CTS_VARS := THREADS SDC DONT_USE REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT REP
   CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_SRAM_TAP_LEVELS CTS_INSERTION_PS CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
   CTS_BRANCH_BUFFER CTS_BRANCH_PAD_BUFFER CTS_BRANCH_STEP CTS_BRANCH_Y CTS_BRANCH_TOLERANCE_PS \
   CTS_BALANCE_SINKS CTS_PAD_PS CTS_BALANCE_ROUNDS
-ROUTE_VARS := THREADS REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_LOCK_CLOCK_CELLS DRT_END_ITERATION
+ROUTE_VARS := THREADS REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_LOCK_CLOCK_CELLS GRT_SPLIT_INCREMENTAL DRT_END_ITERATION
 ECO_VARS := THREADS ECO_REPAIR ECO_PORT_SKEW PORT_SKEW_MARGIN_PS ECO_BRANCH_SKEW ECO_BRANCH_PADS_MAX CTS_PAD_PS CTS_BRANCH_PAD_BUFFER ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
   CLOCK_LAYERS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION ECO_DRT_END_ITERATION ECO_RIP_ROUNDS
 FINISH_VARS := FILL_CELLS GDS_FILES
@@ -72,7 +74,7 @@ $(BUILD)/cts.sha: $(BUILD)/3_place.odb FORCE | $(BUILD)/reports $(BUILD)/logs
 	@$(STAMP) $@ --files $(BUILD)/3_place.odb flow/scripts/platform.tcl flow/scripts/sdc_check.tcl \
 	  flow/scripts/backend_report.tcl flow/scripts/cts.tcl \
 	  $(if $(filter 1,$(CTS_BALANCE_SINKS)),flow/scripts/clock_balance.tcl) \
-	  $(if $(BLOCK_CLOCK_SUMMARIES),flow/scripts/clock_branches.tcl) $(SDC) $(filter-out psu_%,$(BLOCK_CLOCK_SUMMARIES)) --values "$(call values,$(CTS_VARS))"
+	  $(if $(BLOCK_LIBS_SLOW),flow/scripts/clock_branches.tcl flow/scripts/partition_clock.tcl) $(SDC) $(BLOCK_LIBS_SLOW) --values "$(call values,$(CTS_VARS))"
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
 	$(OPENROAD) -no_init -exit flow/scripts/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
@@ -98,7 +100,7 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ --prev $(BUILD)/grt.sha --files flow/scripts/eco.tcl flow/scripts/backend_report.tcl \
 	  flow/scripts/port_skew.tcl flow/py/abstracts.py $(BLOCK_LEFS) \
-	  $(if $(filter 1,$(ECO_BRANCH_SKEW)),flow/scripts/branch_skew.tcl $(BLOCK_LIBS_SLOW)) \
+	  $(if $(filter 1,$(ECO_BRANCH_SKEW)),flow/scripts/branch_skew.tcl flow/scripts/partition_clock.tcl $(BLOCK_LIBS_SLOW)) \
 	  --values "$(call values,$(ECO_VARS))"
 
 # The partitions' current abstracts go into the routed database first

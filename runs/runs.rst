@@ -42,6 +42,7 @@ top clock tree (run 9)         psu_top   cts        +0.012   0.000    -0.004   n
 top global route, tree moved   psu_top   grt        -0.000   -0.000   -0.086   0          n/a    not kept   a283ff8
 top global route, tree locked  psu_top   grt        +0.002   0.000    +0.004   0          n/a    7,427      6d0b728
 top flat timing, GRT (run 9)   psu_top   flat       +0.008   0.000    -0.0055  n/a        n/a    7,427      6d0b728
+top detailed route (run 9)     psu_top   route      stopped  stopped  stopped  0          10,981 7,427      6d0b728
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -96,3 +97,11 @@ layout. Its partition registers were clocked 33 to 36 ps before the top's mean i
 partitions, which the ECO stage's branch pads (``flow/scripts/branch_skew.tcl``) address; only the
 scan crossings exceeded their outside budget (823.9 ps against 705.6 ps, in func mode, +47.3 ps of
 slack).
+
+Run 9's detailed route was stopped in its seventh iteration: its markers went 37,589, 20,371,
+20,269, 13,565, 11,965 and 10,981 over the first six, against 26,387, 8,349, 7,329, 1,953, 1,027 and
+778 for run 8, at about 15 to 20 minutes an iteration. Where the spine meets the west slices and the
+cache (x 170-220 um, y 120-150 um) its cells filled 88% of the area (96% in the fullest 10 um bin),
+against 81% in run 8: 60% after global placement at the target density of 0.60, 69% after the
+placement repairs (5.8% of it repeaters), and 88% after the clock tree stage, whose hold buffers
+took 16.9%. The marker tables of those iterations are in ``psu_top_route_run9_excerpt.txt``.

@@ -3,21 +3,17 @@
 #
 # The clock tree stage pads each partition's branch until the partition's
 # registers and the top's registers have the same mean arrival at SS, on
-# placement estimates, taking each partition's insertion delay from its own
-# final report (BLOCK_CLOCK_SUMMARIES). That report is made with a BUFx4 on
-# the partition's clock port, as its SDC says, and the top drives the pin
-# with a branch of BUFx16f: the partition's timing view, written without
-# that driver, puts the slice's tree between 203.3 and 278.0 ps (rise, SS)
-# against 232 to 294 ps (mean 267) in its report. On the global routes of
-# the top's run 9, flat timing put the registers of u_slice1, u_slice3 and
-# u_cache 33 to 36 ps before the top's mean, and slice-to-top paths missed
-# hold at FF by up to 4.9 ps.
+# placement estimates, with each partition's registers taken at its clock
+# pin plus the middle of its timing view's clock tree path range
+# (partition_clock.tcl). After routing the two can part. Before run 10 the
+# stage took the partitions' own reports' mean insertion delays, made with
+# a BUFx4 on their clock ports, and on the global routes of the top's run 9
+# flat timing put the registers of u_slice1, u_slice3 and u_cache 33 to 36
+# ps before the top's mean; slice-to-top paths then missed hold at FF by up
+# to 4.9 ps.
 #
-# Here a partition's registers are taken to be clocked at its clock pin's
-# arrival plus the middle of its timing view's clock tree path range (rise,
-# min_clock_tree_path and max_clock_tree_path of the slow view, from
-# BLOCK_LIBS_SLOW), on extracted wires. Each partition whose registers are
-# early by more than half a pad (CTS_PAD_PS / 2) gets one more pad buffer
+# On extracted wires, each partition whose registers are early by more than
+# half a pad (CTS_PAD_PS / 2) gets one more pad buffer
 # (CTS_BRANCH_PAD_BUFFER) at the root of its branch, and again, up to
 # ECO_BRANCH_PADS_MAX pads. A late partition is only reported, since padding
 # cannot make it earlier.
@@ -40,48 +36,8 @@ proc branch_skew_arrivals {} {
   return $found
 }
 
-# the middle of the clock tree path range of each partition's slow view, in ns
-proc branch_skew_view_delay {lib} {
-  set text [exec cat $lib]
-  if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> cell]} {
-    error "branch skew: no cell in $lib"
-  }
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    error "branch skew: $lib does not count time in ps"
-  }
-  set range {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "branch skew: no ${kind}_clock_tree_path rise value in $lib"
-    }
-    lappend range $value
-  }
-  return [list $cell [expr {([lindex $range 0] + [lindex $range 1]) / 2.0 / 1000.0}]]
-}
-
-set branch_skew_delays {}
-foreach lib $::env(BLOCK_LIBS_SLOW) {
-  lassign [branch_skew_view_delay $lib] cell delay
-  puts [format "branch skew: %s registers %.1f ps after its clock pin (middle of its view's clock tree paths)" \
-    $cell [expr {$delay * 1000.0}]]
-  dict set branch_skew_delays $cell $delay
-}
-# insert_buffer legalises its buffer with the detailed placer, which stopped
-# with a floating point exception (in Opendp::pointOffMacro) at the branch
-# roots until a detailed placement had run in the session. One runs here
-# with every cell locked, so that nothing moves.
-set branch_skew_status {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set branch_skew_status $inst [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst status} $branch_skew_status {
-  $inst setPlacementStatus $status
-}
+source flow/scripts/partition_clock.tcl
+set branch_skew_delays [partition_view_delays]
 
 set branch_skew_step [expr {$::env(CTS_PAD_PS) / 2.0 * 1e-12}]
 set branch_skew_pads 0

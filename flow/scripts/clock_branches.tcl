@@ -4,8 +4,10 @@
 # pin, so each pin gets a repeated branch of its own straight from the clock
 # port, and the branches and the top's register tree are then padded until
 # the top's registers and every partition's registers have the same mean
-# arrival at the slow corner. The partitions' delays are their own final
-# reports' mean arrivals.
+# arrival at the slow corner. The partitions' delays are the middles of
+# their timing views' clock tree path ranges (partition_clock.tcl); their
+# own final reports' means, used up to run 9, are made with a BUFx4 on their
+# clock ports and put the partitions 30 to 39 ps early after routing.
 # The late arrival at a block's clock pin carries the SDC's 5% late derate,
 # which the registers' mean arrival, midway between early and late, does not.
 proc pin_arrival {name} {
@@ -63,12 +65,9 @@ if {[llength $partition_pins]} {
   detailed_placement
   estimate_parasitics -placement
 
-  # delays of the partitions behind their pins
-  set delays {}
-  foreach {master summary} $::env(BLOCK_CLOCK_SUMMARIES) {
-    regexp -line {^clock_mean_ns_slow (\S+)} [exec cat $summary] -> delay
-    dict set delays $master $delay
-  }
+  # delays of the partitions behind their pins, from their timing views
+  source flow/scripts/partition_clock.tcl
+  set delays [partition_view_delays]
   proc partition_arrivals {} {
     upvar partition_pins pins delays delays
     set found {}

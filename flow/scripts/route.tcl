@@ -31,12 +31,69 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   stage_summary 5_1_grt_before_repair
 
+  # The clock tree's cells keep their places. A clock net with a moved pin
+  # is routed again by the incremental global route, which on the top's run
+  # 9 laid such a net (clknet_1_0_0_clk; 27 tree cells had moved, by up to
+  # 2 um) mostly on M2 to M4 instead of the clock layers: its wire took
+  # 251 ps at FF, and the latest register came to 0.708 ns at SS against
+  # 0.625 ns before the repairs.
+  # GRT_LOCK_CLOCK_CELLS = 0 leaves them free, as for the signed-off
+  # partitions, whose databases then rebuild as they were signed off.
+  proc legalise_and_route {report} {
+    global reports grt_args
+    set clock_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {!$::env(GRT_LOCK_CLOCK_CELLS) || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"
+            && ([$iterm isOutputSignal] || [string match clkload* [$inst getName]])} {
+          lappend clock_cells $inst
+          break
+        }
+      }
+    }
+    foreach inst $clock_cells {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $clock_cells {
+      $inst setPlacementStatus PLACED
+    }
+    if {$::env(GRT_LOCK_CLOCK_CELLS)} {
+      puts "grt: [llength $clock_cells] clock tree cells kept in place"
+    }
+    check_placement -verbose
+    # The incremental route after the repairs takes the same allowance: on
+    # the top's run 9 it stopped with GRT-0116 after the first route had
+    # ended with no overflow.
+    file delete $reports/$report
+    global_route -end_incremental -congestion_report_file $reports/$report {*}$grt_args
+    if {[file exists $reports/$report]} {
+      set congested [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/$report]]]
+      puts "grt: $congested congested places after the incremental route"
+    } else {
+      puts "grt: no congestion after the incremental route"
+    }
+  }
+
   # repair on routed wires
   global_route -start_incremental
   # Extraction at sign-off raised slews by up to 9% over the global route
   # estimate (an SDFHx1 with fanout 15 at 0.348 ns against 0.32 ns), so slew
   # and capacitance are repaired with a margin.
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+  # With GRT_SPLIT_INCREMENTAL = 1 the design repairs are legalised and
+  # routed before the timing repairs start a second incremental route. In
+  # one incremental route for all repairs, the top's run 10 stopped in its
+  # first setup repair with GRT-0229 (an edge's usage at 65535, which is a
+  # count that went below zero), at an edge of the crowded spine.
+  if {$::env(GRT_SPLIT_INCREMENTAL)} {
+    legalise_and_route 5_1_congestion_incremental_design.rpt
+    global_route -start_incremental
+  }
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap
   if {[sta::worst_slack_cmd max] < 0} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -48,51 +105,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
-  # The clock tree's cells keep their places. A clock net with a moved pin
-  # is routed again by the incremental global route, which on the top's run
-  # 9 laid such a net (clknet_1_0_0_clk; 27 tree cells had moved, by up to
-  # 2 um) mostly on M2 to M4 instead of the clock layers: its wire took
-  # 251 ps at FF, and the latest register came to 0.708 ns at SS against
-  # 0.625 ns before the repairs.
-  # GRT_LOCK_CLOCK_CELLS = 0 leaves them free, as for the signed-off
-  # partitions, whose databases then rebuild as they were signed off.
-  set clock_cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {!$::env(GRT_LOCK_CLOCK_CELLS) || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"
-          && ([$iterm isOutputSignal] || [string match clkload* [$inst getName]])} {
-        lappend clock_cells $inst
-        break
-      }
-    }
-  }
-  foreach inst $clock_cells {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $clock_cells {
-    $inst setPlacementStatus PLACED
-  }
-  if {$::env(GRT_LOCK_CLOCK_CELLS)} {
-    puts "grt: [llength $clock_cells] clock tree cells kept in place"
-  }
-  check_placement -verbose
-  # The incremental route after the repairs takes the same allowance: on the
-  # top's run 9 it stopped with GRT-0116 after the first route had ended
-  # with no overflow.
-  file delete $reports/5_1_congestion_incremental.rpt
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt {*}$grt_args
-  if {[file exists $reports/5_1_congestion_incremental.rpt]} {
-    set congested [llength [regexp -all -inline -line {^\s*violation type} \
-      [exec cat $reports/5_1_congestion_incremental.rpt]]]
-    puts "grt: $congested congested places after the incremental route"
-  } else {
-    puts "grt: no congestion after the incremental route"
-  }
+  legalise_and_route 5_1_congestion_incremental.rpt
   global_connect
   write_db $build/5_1_grt.odb
 

@@ -22,10 +22,6 @@ BLOCK_LIBS_SLOW = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)
 BLOCK_LIBS_FAST = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_fast.lib)
 BLOCK_LIBS_TYPICAL = $(foreach part,$(SYNTH_BLACKBOXES),build/$(part)/views/$(part)_typical.lib)
 
-# The partitions' mean register arrivals, which the top's clock branches
-# make up for, are the ones of the databases that the views come from.
-BLOCK_CLOCK_SUMMARIES = $(foreach part,$(SYNTH_BLACKBOXES),$(part) build/$(part)/reports/6_final_summary.txt)
-
 # floorplan
 VT_TAGS = L R SL
 MACROS =
@@ -49,7 +45,14 @@ SDC = constraints/psu_top_func.sdc
 SCAN_CHAINS = 8
 SCAN_CHAIN_MAX = 1500
 SLVT_MAX_PCT = 25
-PLACE_DENSITY = 0.60
+# Global placement fills each bin to this density, and the placement
+# repairs, the hold buffers and the clock tree add about 28% more where the
+# spine meets the west slices and the cache (x 170-220 um, y 120-150 um on
+# run 9: 60% after global placement, 69% after its repairs, 88% after the
+# clock tree, 96% in the fullest 10 um bin), where run 9's detailed route
+# stood at 10,981 markers after six iterations against 778 for run 8 (81%
+# there). At 0.45 the same additions end near 73%.
+PLACE_DENSITY = 0.45
 UTILIZATION_MAX = 90
 SETUP_MARGIN = 0
 REPAIR_TNS = 100
@@ -101,3 +104,6 @@ GRT_LOCK_CLOCK_CELLS = 1
 # timing views (flow/scripts/branch_skew.tcl): on run 9's global routes the
 # partitions' registers came 30 to 39 ps before the top's.
 ECO_BRANCH_SKEW = 1
+# design and timing repairs of the global route stage legalised and routed
+# one after the other (see flow/scripts/route.tcl, run 10)
+GRT_SPLIT_INCREMENTAL = 1
