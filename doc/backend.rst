@@ -546,9 +546,27 @@ Open items
 
 - The top's last judged layout is run 8 (commit 1647d87, run 9's slice views), which cannot be
   closed by an ECO: its nets into the partitions were not slew-limited (see the constraints
-  document, Drivers and loads). Run 9 is placed and routed again from the floorplan with slice run
-  11's views and the slew limit (a283ff8, 6d0b728), by make from committed settings. Its detailed
-  route, ECO stage, finish, sign-off run, flat timing and own checks have not run to the end yet.
+  document, Drivers and loads). It is placed and routed again from the floorplan with slice run 11's
+  views and the slew limit. Run 9 reached a clean global route but its detailed route did not
+  converge in time (10,981 markers after six iterations) and was stopped; runs 10 and a 0.52 trial
+  lowered the placement density and congested the clock root instead. Run 11 (0.60 again, branches
+  balanced by the partitions' views) spread its clock tree over 0.551 to 1.196 ns on its first
+  global route: the late registers hang below ``clknet_1_0_0_clk``, a net of three loads whose
+  ``BUFx12`` driver at x = 269 um reaches a balancing pad at x = 22 um, 100 fF and 709 ps at SS on
+  the global route (the same net that the incremental route had laid on M2 to M4 in run 9). The
+  clock tree stage builds such a net from its estimate; it needs a repeater or a nearer pad. Its
+  timing repair then stopped with GRT-0229. No top run since run 8 has been detailed-routed, taken
+  through the ECO stage, finished or judged.
+- The top's spine beside the west slices and the cache (x 170-220 um, y 120-150 um) ends 81% (run 8)
+  to 88% (run 9) full of cells, a sixth of it hold buffers (about 10,000 to 11,700 on the whole
+  top), and that is where run 9's detailed route stalled. Lowering the global placement density
+  did not solve it. Fewer hold buffers (a tree whose groups share more than the root, so that the 5%
+  derate asks for less) or more room in the spine are the remaining remedies; neither was tried.
+- In the global route stage's timing repair, run 10 stopped twice with GRT-0229 (an edge usage of
+  65535 at gcell (373, 248), in the crowded spine), which is a count of the incremental global route
+  that went below zero; routing the design repairs first (``GRT_SPLIT_INCREMENTAL``) did not avoid
+  it. Run 11, at the density of 0.60, met it too (gcell 145, 264), after its first global route had
+  already left the tree 0.645 ns of skew; run 9 (one incremental route, tree cells locked) did not.
 - The partitions' timing views still carry no ``max_transition`` on their input pins; the limit is
   set by the top's SDC instead. Whether the top's repeaters bring the partitions' input paths within
   their budgets is for flat timing of run 9 to show.
@@ -561,13 +579,15 @@ Open items
   the route, nets at remaining markers routed again in rounds) has not yet run on a design that
   needed it: on run 8 it was stopped within minutes, when run 9 was started.
 - The slice's global route stamp no longer matches its inputs, since ``flow/scripts/route.tcl``
-  changed (6d0b728). With the slice's settings (``GRT_ALLOW_CONGESTION`` and ``GRT_LOCK_CLOCK_CELLS``
-  both 0) the stage runs the same commands as before, but that was not confirmed by running it: a
-  make of the slice would redo its global and detailed route. Its ECO and finish stages were run
-  again with the ECO script of 07250bc and gave the same DEF, netlist and SPEF as run 11 (but for the
-  SPEF's date line). The new GDS differed from the signed-off one from its 18th byte, where the
-  stream's date stands, and was not compared further; the signed-off GDS was put back, since the
-  sign-off record names its hash, and the DEF that both are streamed from is the same.
+  changed (6d0b728, f15da03). With the slice's settings (``GRT_ALLOW_CONGESTION``,
+  ``GRT_LOCK_CLOCK_CELLS`` and ``GRT_SPLIT_INCREMENTAL`` all 0) the stage runs the same commands as
+  before, but that was not confirmed by running it: a make of the slice would redo its global and
+  detailed route. Its ECO and finish stages were run again with the ECO script of 07250bc (since
+  then the script gained the branch pads of 84a1c7b, which the slice leaves off) and gave the same
+  DEF, netlist and SPEF as run 11 (but for the SPEF's date line). The new GDS differed from the
+  signed-off one from its 18th byte, where the stream's date stands, and was not compared further;
+  the signed-off GDS was put back, since the sign-off record names its hash, and the DEF that both
+  are streamed from is the same.
 - The sign-off drop check gives each partition one node at its centre that carries the
   partition's whole current, so the top's drop reads 2.64% (VDD) and 2.80% (VSS) there, against
   1.31% and 1.90% at the top's own cells in the same run (``make ir-top-cells``); the partitions'

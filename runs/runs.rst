@@ -11,7 +11,7 @@ Run                            Level     Stage      WNS      TNS      Hold     O
 cache first placement          psu_cache place      -0.806   -1977.6  not run  not run    n/a    not kept   a69b0b0
 cache three-stage lookup       psu_cache place      +0.003   0.000    not run  not run    n/a    5,715      23cb9df
 slice shared product unit      psu_slice place      -0.001   -0.001   not run  not run    n/a    6,581      ed20d36
-top with three-beat buffers    psu_top   place      +0.006   0.000    not run  not run    n/a    5,301      record   
+top with three-beat buffers    psu_top   place      +0.006   0.000    not run  not run    n/a    5,301      record
 slice clock tree (run 4)       psu_slice cts        +0.004   0.000    +0.004   not run    n/a    7,407      1c9e785
 slice global route (run 5)     psu_slice grt        -0.006   -0.008   +0.002   0          n/a    7,456      1c9e785
 slice detailed route (run 6)   psu_slice route      stopped  stopped  stopped  0          23,760 7,460      1c9e785
@@ -43,6 +43,12 @@ top global route, tree moved   psu_top   grt        -0.000   -0.000   -0.086   0
 top global route, tree locked  psu_top   grt        +0.002   0.000    +0.004   0          n/a    7,427      6d0b728
 top flat timing, GRT (run 9)   psu_top   flat       +0.008   0.000    -0.0055  n/a        n/a    7,427      6d0b728
 top detailed route (run 9)     psu_top   route      stopped  stopped  stopped  0          10,981 7,427      6d0b728
+top density 0.45 (run 10)      psu_top   place      -0.000   -0.000   not run  not run    n/a    6,022      f15da03
+top clock tree (run 10)        psu_top   cts        +0.019   0.000    +0.002   not run    n/a    7,204      f15da03
+top global route (run 10)      psu_top   grt        -1.025   n/a      -0.122   0          n/a    not kept   f15da03
+top density 0.52, clock tree   psu_top   cts        -0.066   -0.112   -0.026   not run    n/a    not kept   f15da03
+top clock tree (run 11)        psu_top   cts        +0.012   0.000    -0.007   not run    n/a    not kept   record
+top global route (run 11)      psu_top   grt        -0.485   n/a      -0.549   0          n/a    not kept   record
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -105,3 +111,25 @@ cache (x 170-220 um, y 120-150 um) its cells filled 88% of the area (96% in the 
 against 81% in run 8: 60% after global placement at the target density of 0.60, 69% after the
 placement repairs (5.8% of it repeaters), and 88% after the clock tree stage, whose hold buffers
 took 16.9%. The marker tables of those iterations are in ``psu_top_route_run9_excerpt.txt``.
+
+Run 10 took the placement density from 0.60 to 0.45 and balanced the partition branches with the
+middle of each partition view's clock tree path range. The crowded window was 54% full after
+placement and 67% after the clock tree (hottest 10 um bin 83.6%, 9,608 hold buffers), but the first
+global route needed four rounds of 50 extra iterations and took the non-default rule off clock nets
+at the clock root (``clk`` among them) to end without overflow; before its repairs setup stood at
+-1.025 ns at SS with 0.200 ns of skew (its global route row gives those figures), and its setup
+repair then stopped twice with GRT-0229 (an edge usage of 65535) at the same spine edge, in one
+incremental route for all repairs and again with the design repairs routed first. A placement at
+0.52 in a folder of its own (the same commit, ``PLACE_DENSITY=0.52`` on make's command line) came to
+-0.066 ns of setup after its clock tree, with the window 78.8% full, and its first global route also
+took the rule off ``clk``.
+
+Run 11 went back to the density of 0.60 (the working tree of f15da03 with that one setting changed,
+which the record commits) and kept the partition branches balanced by their views: after its clock
+tree the partitions' registers stood at 0.600 to 0.619 ns against 0.598 ns for the top's, with 0.060
+ns of skew. Its first global route ended without overflow and without taking any rule off, but the
+clock tree on its routes spread from 0.551 to 1.196 ns at SS (setup -0.485 ns and hold -0.549 ns
+before repair; its global route row gives those figures), and its timing repair stopped with
+GRT-0229 at another edge (gcell 145, 264). The 0.52 trial was stopped in its first global route,
+which had taken the rule off four clock nets in six rounds of extra iterations. Neither run wrote a
+database of its global route.

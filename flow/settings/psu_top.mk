@@ -51,8 +51,11 @@ SLVT_MAX_PCT = 25
 # run 9: 60% after global placement, 69% after its repairs, 88% after the
 # clock tree, 96% in the fullest 10 um bin), where run 9's detailed route
 # stood at 10,981 markers after six iterations against 778 for run 8 (81%
-# there). At 0.45 the same additions end near 73%.
-PLACE_DENSITY = 0.45
+# there). Lower targets did not help: at 0.45 (run 10) and 0.52 the first
+# global route had to take the non-default rule off clock nets at the
+# clock root (clk among them) to end without overflow, and run 10 then
+# started its repairs at -1.025 ns of setup with 0.200 ns of skew.
+PLACE_DENSITY = 0.60
 UTILIZATION_MAX = 90
 SETUP_MARGIN = 0
 REPAIR_TNS = 100

@@ -27,11 +27,17 @@ partitions' centre nodes) and levels (the slice's run then said FAIL) failing.
 Run 8 cannot be closed by an ECO: the partitions' timing views have no slew limit on their input
 pins, and with the limit that the top's SDC now sets on the design (a283ff8) an own `sta` run finds
 1,887 partition input pins over 320 ps on run 8, up to 1.54 ns, which is where flat timing of run 8
-misses setup by 0.223 ns. The top is therefore being placed and routed again from its floorplan (run
-9) with slice run 11's views: its placement repair buffered 1,275 nets with 3,701 buffers, and with
-the clock tree's cells locked in the global route stage (6d0b728) it reached setup +0.002 ns and hold
-+0.004 ns (FF) on global routes with no overflow. Its detailed route, ECO, sign-off and flat timing
-are still to come (see the back end document, Open items). The layout checks, the scan shift
+misses setup by 0.223 ns. The top is being placed and routed again from its floorplan with slice run
+11's views. Run 9 buffered 1,275 nets for the limit and, with the clock tree's cells locked in the
+global route stage (6d0b728), reached setup +0.002 ns and hold +0.004 ns (FF) on global routes with
+no overflow; a development flat timing run on those routes gave setup +8.2 ps at SS and hold -5.5 ps
+at FF. Its detailed route was stopped at 10,981 markers after six iterations (run 8: 778), where the
+spine beside the west slices and the cache was 88% full of cells. Lower placement densities (runs 10
+and a 0.52 trial) congested the clock root in global routing instead. Run 11, at 0.60 again with the
+partition branches balanced by the partitions' views, spread its clock tree from 0.551 to 1.196 ns
+on its first global route (one long clock net of the tree, 709 ps at SS) and stopped in its timing
+repair with a global router fault (GRT-0229). No top run has been detailed-routed, finished or
+judged since run 8 (see the back end document, Open items). The layout checks, the scan shift
 simulation and the netlist four-state check pass on both final partitions and on the top's run 8,
 whose final netlists also give the hit latency of 35 cycles in simulation.
 
@@ -48,7 +54,7 @@ whose final netlists also give the hit latency of 35 cycles in simulation.
 | Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 36,993 top routed | specification, Size |
 | Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.80% (VSS) at the partitions' centre nodes, 1.31% and 1.90% at its own cells | sign-off runs, `make ir-top-cells` (run 8) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels); runs 9 to 11 not routed | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
