@@ -43,7 +43,7 @@ whose final netlists also give the hit latency of 35 cycles in simulation.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8 |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup (run 8 final); +0.008 ns setup and -0.0055 ns hold in a development flat run on run 9's global routes | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8, `runs/flat_timing_run9_grt.txt` (84a1c7b) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
 | Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 8, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; 46dccdc final) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
