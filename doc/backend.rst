@@ -115,6 +115,10 @@ Setting                     Value                         Use
 ``CTS_BALANCE_SINKS``       0 (top 1)                     sink groups balanced by padding
 ``CTS_PAD_PS``              18 (top 22)                   delay of one pad at SS
 ``CTS_BALANCE_ROUNDS``      2                             padding rounds of the sink groups
+``CTS_REPEAT_UM``           0 (top 100)                   repeaters on longer register tree nets
+``CTS_REPEAT_BUFFER``       BUFx12 (L)                    those repeaters
+``CTS_REPEAT_CHANNEL_UM``   6 um                          their path in a channel, from a partition
+``CTS_BRANCH_SKEW_PS``      none (top: slice 40)          planned skew of partition registers at SS
 ``SIGNAL_LAYERS``           M2-M6 (top M2-M7)             signal routing
 ``CLOCK_LAYERS``            M5-M6 (top M6-M7)             clock routing
 ``GRT_ADJUSTMENT``          0.05                          capacity reduction on the signal layers
@@ -126,6 +130,7 @@ Setting                     Value                         Use
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
 ``GRT_LOCK_CLOCK_CELLS``    0 (top 1)                     clock tree cells locked in that stage
 ``GRT_SPLIT_INCREMENTAL``   0 (top 1)                     design and timing repairs routed apart
+``GRT_CLOCK_NDR_UM``        0 (top 100)                   clock nets spanning more get the rule
 ``ECO_REPAIR``              0 (every level sets 1)        repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
@@ -159,6 +164,15 @@ top, from run 10) the slew and capacitance repairs are legalised and routed in a
 of their own before the timing repairs start a second one: with all repairs in one, run 10 stopped
 in its first setup repair with GRT-0229, an edge whose usage read 65535 (a count that went below
 zero), in the crowded spine. Detailed routing starts only from a global route with no overflow.
+
+The global router kept the tree builder's root nets, which carry its non-default rule
+(``CTS_NDR_0``, double spacing), on the clock layers, but laid other clock nets of the tree on the
+signal layers: on run 12's first global route ``clknet_1_0_0_clk``, a net of three ``BUFx12`` loads up
+to 120 um from its driver and without the rule, lay mostly on M2 to M5 and took 229 to 243 ps at SS,
+which put the west half of the top's tree about 90 ps after the rest (0.525 to 0.755 ns), while
+``clknet_0_clk`` lay on M6 and M7. With ``GRT_CLOCK_NDR_UM`` set (the top, 100 um), every clock net
+without a rule whose pins span more than that (half perimeter) gets ``CTS_NDR_0`` before the global
+route; run 12 gave it to 10 nets (at 50 um, 80 nets, its first global route needed over 34 extra iterations against 28 without the rule).
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs and finds nothing, and no diode is inserted.
 
@@ -279,6 +293,14 @@ every group lies within ``CTS_BRANCH_TOLERANCE_PS`` (8 ps) of the latest one. Th
 follows its load, and the first root pad moved every branch 45 to 75 ps earlier, so branches and
 root are padded in up to four rounds (``flow/scripts/clock_branches.tcl``).
 
+From run 12 the slices' registers are balanced 40 ps after the top's mean at SS
+(``CTS_BRANCH_SKEW_PS``, about 23 ps at FF): their delay behind the pin is taken as the view's
+middle less that skew. On run 11's tree, before hold repair, the slices' outputs missed hold at FF
+by up to 20 to 31 ps (250 to 380 pins a slice), each into a top register with no cell between,
+while the slices' inputs had at least 46 ps of hold and the outputs at least 87 ps of setup at SS
+(placement estimates). The cache's outputs were at -0.1 ps and its inputs at +25 ps, and the cache
+keeps no skew. The ECO stage's branch pads (``flow/scripts/branch_skew.tcl``) use the same delays.
+
 Sink groups at the top
 ----------------------
 
@@ -294,6 +316,19 @@ leaf buffer of the ungated tree. A group more than half a pad later than the 80t
 group means is lifted one level up the tree, unless that makes it later. Every group is then padded
 in front of its root pin with ``CTS_BRANCH_PAD_BUFFER`` cells, one for each ``CTS_PAD_PS`` (22 ps at
 SS) of difference from the latest group, in ``CTS_BALANCE_ROUNDS`` (2) rounds.
+
+A lift can leave a group's root far from the buffer that now drives it. On run 11,
+``clkbuf_1_0_0_clk`` at x = 269 um drove balancing pads at x = 22 um and y = 268 um (100 fF), and
+after global routing that net alone took 709 ps at SS. From run 12 (``CTS_REPEAT_UM`` = 100), after
+the lifts, every register tree net with a load further than 100 um from its driver along its path
+gets ``CTS_REPEAT_BUFFER`` repeaters every 100 um along that path, before the groups are padded. The
+path runs across at the driver's height, upright, and across at the load's height; the upright leg
+is at the load's x, the driver's x or the middle of a channel beside a partition
+(``CTS_REPEAT_CHANNEL_UM``, 6 um from its edge), whichever is shortest without crossing a partition.
+A first version went across and then upright at the load's x: the repeaters meant for the middle
+of the cache were legalised to its edges, which left a 112 um clock net over the cache, where only
+M7 is free of the partition, and the global route with the rule below on it stopped with GRT-0183
+(a heap underflow in its maze route) on that net.
 
 ========================================== ==================== ====================
 Top registers, clock arrival (ns)          tree builder         groups balanced

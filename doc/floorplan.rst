@@ -58,7 +58,14 @@ Scan
 ``flow/py/scan.py`` swaps every ``DFFHQNxN`` for ``SDFHxN`` of the same Vt right after linking, with
 ``SE`` on ``scan_en``, so the floorplan is sized with the scan flops. After global placement it cuts
 the flops into eight vertical strips of equal count, walks each strip in 10 um bands in alternating
-directions, and stitches each strip into one chain from ``scan_in[i]`` to ``scan_out[i]``. The chain
+directions, and stitches each strip into one chain from ``scan_in[i]`` to ``scan_out[i]``. With
+``SCAN_GROUP_BY_CLOCK`` = 1 (the top, from run 12) each strip is walked in runs of one clock net:
+the flops behind each clock gate, and the ungated flops, each as a serpentine of their own, the runs
+in the serpentine order of their centres. A shift path between flops behind different clock gates
+shares little of the clock tree, and at hold the 5% derate then applies to most of the tree: on run
+11's tree, before hold repair, 6,516 of the 10,761 endpoints that missed hold at FF were scan
+inputs (worst -40.8 ps), mostly between the entries of the merges, whose bits lie side by side and
+alternated in the chains. The chain
 ports are those whose ``scan_out`` bit is tied off or open in the netlist, so at the top the
 partitions' chains keep their own ports and the top's own registers take the remaining eight. Both
 cells have only ``QN``, so each chain inverts at every flop, which the scan shift simulation must

@@ -101,6 +101,41 @@ def serpentine(flops, band):
     return sorted(flops, key=key)
 
 
+def clock_net_name(flop):
+    """Name of the net on a flop's clock pin, or an empty string."""
+    for iterm in flop.getITerms():
+        if iterm.isClocked():
+            net = iterm.getNet()
+            return net.getName() if net is not None else ""
+    return ""
+
+
+def grouped(flops, band):
+    """Flops of one chain in runs of one clock net each, every run a
+    serpentine, the runs in the serpentine order of their centres.
+
+    A shift path between flops behind different clock gates sees the derate
+    on the unshared part of the tree at hold: with chains in plain location
+    order, the bits of the top's merge entries (one clock gate an entry)
+    alternated in the chains, and on run 11 6,516 scan inputs missed hold at
+    FF before repair (worst -40.8 ps)."""
+    groups = {}
+    for flop in flops:
+        groups.setdefault(clock_net_name(flop), []).append(flop)
+
+    def centre_key(members):
+        xs = [f.getLocation()[0] for f in members]
+        ys = [f.getLocation()[1] for f in members]
+        x, y = sum(xs) // len(xs), sum(ys) // len(ys)
+        row = y // band
+        return (row, x if row % 2 == 0 else -x)
+
+    order = []
+    for name in sorted(groups, key=lambda n: (centre_key(groups[n]), n)):
+        order.extend(serpentine(groups[name], band))
+    return order
+
+
 def stitch(design):
     """Chains from scan_in[i] to scan_out[i], ordered by placed location."""
     block = design.getBlock()
@@ -117,14 +152,16 @@ def stitch(design):
         print(f"scan: warning, {len(flops)} flops exceed {chains} chains of {limit}")
 
     # Vertical strips of equal flop count, one a chain, each walked as a
-    # serpentine of 10 um bands so that shift wires stay short.
+    # serpentine of 10 um bands so that shift wires stay short; with
+    # SCAN_GROUP_BY_CLOCK = 1, in runs of one clock net each (grouped()).
+    group_by_clock = os.environ.get("SCAN_GROUP_BY_CLOCK", "0") == "1"
     flops.sort(key=lambda flop: flop.getLocation()[0])
     band = int(10 * block.getDbUnitsPerMicron())
     lengths = []
     for chain, bit in enumerate(bits):
         start = len(flops) * chain // chains
         end = len(flops) * (chain + 1) // chains
-        order = serpentine(flops[start:end], band)
+        order = grouped(flops[start:end], band) if group_by_clock else serpentine(flops[start:end], band)
         _, net = port_net(block, f"scan_in[{bit}]")
         for flop in order:
             flop.findITerm("SI").connect(net)
@@ -133,7 +170,8 @@ def stitch(design):
         release_port(block, out)
         out.connect(net)
         lengths.append(len(order))
-    print(f"scan: {len(flops)} flops in {chains} chains, lengths {min(lengths)} to {max(lengths)}")
+    print(f"scan: {len(flops)} flops in {chains} chains, lengths {min(lengths)} to {max(lengths)}"
+          + (", in runs of one clock net" if group_by_clock else ""))
 
 
 def main():

@@ -45,7 +45,7 @@ dict for {name arrival} [branch_skew_arrivals] {
   for {set count 0} {1} {incr count} {
     lassign [clock_arrivals slow] sinks top_mean
     set offset [expr {[dict get [branch_skew_arrivals] $name] - $top_mean * 1e-9}]
-    puts [format "branch skew: %s registers %+.1f ps from the top's mean after %d pads" \
+    puts [format "branch skew: %s registers %+.1f ps from the top's mean plus planned skew after %d pads" \
       $name [expr {$offset * 1e12}] $count]
     if {$offset >= -$branch_skew_step || $count >= $::env(ECO_BRANCH_PADS_MAX)} {
       break

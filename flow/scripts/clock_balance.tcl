@@ -216,6 +216,156 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# long tree nets repeated
+# A lift can leave a group's root far from the buffer that now drives it: on
+# run 11, clkbuf_1_0_0_clk at x = 269 um drove pads at x = 22 um and y = 268
+# um, 100 fF, and after global routing that net alone took 709 ps at the slow
+# corner. Where a tree net's load is more than CTS_REPEAT_UM from its driver
+# along its path (repeat_path), repeaters of CTS_REPEAT_BUFFER go every
+# CTS_REPEAT_UM along that path, before the groups are padded.
+
+# boxes of the hardened blocks (partitions), {xl yl xh yh} in dbu
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# whether the straight segment from (x1, y1) to (x2, y2), level or upright,
+# runs through a block
+proc segment_blocked {x1 y1 x2 y2 boxes} {
+  set lx [expr {min($x1, $x2)}]
+  set hx [expr {max($x1, $x2)}]
+  set ly [expr {min($y1, $y2)}]
+  set hy [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    if {$hx > $bxl && $lx < $bxh && $hy > $byl && $ly < $byh} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The path from a driver at (dx, dy) to a load at (lx, ly): across at the
+# driver's height to some x, upright there, across at the load's height.
+# The x is the load's, the driver's, or the middle of a channel beside a
+# block (CTS_REPEAT_CHANNEL_UM from its edge), whichever gives the shortest
+# path that crosses no block: a repeater inside a partition is legalised
+# to its edge, and on run 12 that left a 112 um clock net over the cache,
+# where only M7 is free.
+proc repeat_path {dx dy lx ly boxes} {
+  set offset [ord::microns_to_dbu $::env(CTS_REPEAT_CHANNEL_UM)]
+  set candidates [list $lx $dx]
+  foreach box $boxes {
+    lappend candidates [expr {[lindex $box 0] - $offset}] [expr {[lindex $box 2] + $offset}]
+  }
+  set best ""
+  set best_length 0
+  foreach x $candidates {
+    if {[segment_blocked $dx $dy $x $dy $boxes] || [segment_blocked $x $dy $x $ly $boxes]
+        || [segment_blocked $x $ly $lx $ly $boxes]} {
+      continue
+    }
+    set length [expr {abs($x - $dx) + abs($ly - $dy) + abs($lx - $x)}]
+    if {$best eq "" || $length < $best_length} {
+      set best $x
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    set best $lx
+  }
+  return [list [list $dx $dy] [list $best $dy] [list $best $ly] [list $lx $ly]]
+}
+
+# the point at a distance along a path of level and upright segments
+proc point_along {path distance} {
+  set previous [lindex $path 0]
+  foreach point [lrange $path 1 end] {
+    lassign $previous x1 y1
+    lassign $point x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $length} {
+      if {$x2 != $x1} {
+        return [list [expr {$x1 + ($x2 > $x1 ? $distance : -$distance)}] $y1]
+      }
+      return [list $x1 [expr {$y1 + ($y2 > $y1 ? $distance : -$distance)}]]
+    }
+    set distance [expr {$distance - $length}]
+    set previous $point
+  }
+  return $previous
+}
+
+proc path_length {path} {
+  set total 0
+  set previous [lindex $path 0]
+  foreach point [lrange $path 1 end] {
+    set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    set previous $point
+  }
+  return $total
+}
+
+proc repeat_long_net {net limit cell} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set boxes [block_boxes]
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] lx ly
+    set path [repeat_path $dx $dy $lx $ly $boxes]
+    set length [path_length $path]
+    if {$length <= $limit} {
+      continue
+    }
+    set load_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    # repeaters from the load back to the driver, each in front of the last
+    for {set distance [expr {($length - 1) / $limit * $limit}]} {$distance > 0} {incr distance -$limit} {
+      lassign [point_along $path $distance] x y
+      set name clkrep_[incr ::clock_repeaters]x
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${name}* [$inst getName]] && [[$inst getMaster] getName] eq $cell} {
+          set load_pin "[$inst getName]/A"
+          break
+        }
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+proc repeat_long_nets {net limit cell} {
+  set added [repeat_long_net $net $limit $cell]
+  foreach child [clock_children $net] {
+    incr added [repeat_long_nets [lindex $child 2] $limit $cell]
+  }
+  return $added
+}
+
+if {$::env(CTS_REPEAT_UM) > 0} {
+  set ::clock_repeaters 0
+  set added [repeat_long_nets [$block findNet clk] [ord::microns_to_dbu $::env(CTS_REPEAT_UM)] $::env(CTS_REPEAT_BUFFER)]
+  estimate_parasitics -placement
+  puts [format "clock balance: %d repeaters on tree nets with loads over %s um from their driver" \
+    $added $::env(CTS_REPEAT_UM)]
+}
+
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set arrivals [slow_arrivals]
   set means {}

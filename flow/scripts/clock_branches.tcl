@@ -83,7 +83,7 @@ if {[llength $partition_pins]} {
   lassign [clock_arrivals slow] count top_mean
   set target [tcl::mathfunc::max $top_mean {*}[dict values $arrivals]]
   dict for {name arrival} $arrivals {
-    puts [format "clock branch: %s registers at %.3f ns (%d branch buffers)" $name $arrival [dict get $branches $name]]
+    puts [format "clock branch: %s registers less planned skew at %.3f ns (%d branch buffers)" $name $arrival [dict get $branches $name]]
   }
   puts [format "clock tree: top registers at %.3f ns, target %.3f ns" $top_mean $target]
 
@@ -144,7 +144,7 @@ if {[llength $partition_pins]} {
   estimate_parasitics -placement
   lassign [clock_arrivals slow] count top_mean
   dict for {name arrival} [partition_arrivals] {
-    puts [format "clock branch: %s registers at %.3f ns after padding" $name $arrival]
+    puts [format "clock branch: %s registers less planned skew at %.3f ns after padding" $name $arrival]
   }
   puts [format "clock tree: top registers at %.3f ns after %d root buffers" $top_mean $pads]
 }

@@ -11,7 +11,7 @@ remove_buffers
 # Timing-driven placement repairs only virtually and keeps no buffer, so no
 # cell lands in a macro halo before legalisation.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -keep_resize_below_overflow 0
+  -keep_resize_below_overflow 0 -pad_left $::env(PLACE_GLOBAL_PAD) -pad_right $::env(PLACE_GLOBAL_PAD)
 global_connect
 write_db $build/3_1_place_open.odb
 

@@ -28,14 +28,28 @@ proc partition_view_delay {lib} {
   return [list $cell [expr {([lindex $range 0] + [lindex $range 1]) / 2.0 / 1000.0}]]
 }
 
-# {cell delay-in-ns ...} of every partition view in BLOCK_LIBS_SLOW
+# {cell delay-in-ns ...} of every partition view in BLOCK_LIBS_SLOW, less the
+# partition's planned skew from CTS_BRANCH_SKEW_PS ({cell ps ...}): the
+# branches are balanced so that the partition's registers come that much
+# after the top's mean at the slow corner.
+#
+# Planned skew: on run 11's tree, before hold repair, every slice's outputs
+# missed hold at FF (worst -20 to -31 ps, 250 to 380 pins a slice), each
+# into top registers with no cell between, while the slices' inputs had
+# +46 to +63 ps of hold and the outputs 87 to 124 ps of setup at SS. Hold
+# repair then put about 2,400 delay cells into the west merge alone.
 proc partition_view_delays {} {
   set delays {}
+  set skews {}
+  if {[info exists ::env(CTS_BRANCH_SKEW_PS)]} {
+    set skews $::env(CTS_BRANCH_SKEW_PS)
+  }
   foreach lib $::env(BLOCK_LIBS_SLOW) {
     lassign [partition_view_delay $lib] cell delay
-    puts [format "partition view: %s registers %.1f ps after its clock pin (middle of its view's clock tree paths)" \
-      $cell [expr {$delay * 1000.0}]]
-    dict set delays $cell $delay
+    set skew [expr {[dict exists $skews $cell] ? [dict get $skews $cell] : 0}]
+    puts [format "partition view: %s registers %.1f ps after its clock pin (middle of its view's clock tree paths), planned %+.1f ps from the top's registers" \
+      $cell [expr {$delay * 1000.0}] $skew]
+    dict set delays $cell [expr {$delay - $skew / 1000.0}]
   }
   return $delays
 }

@@ -27,6 +27,46 @@ if {$step eq "global"} {
   if {$::env(GRT_ALLOW_CONGESTION)} {
     lappend grt_args -allow_congestion
   }
+  # Clock nets with a non-default rule stay on the clock layers; the others
+  # did not. On run 12's first global route, clknet_1_0_0_clk (three
+  # BUFx12 loads up to 120 um away, no rule) lay mostly on M2 to M5 and took
+  # 229 to 243 ps at SS, which put the west half of the tree about 90 ps
+  # late, while clknet_0_clk (the tree builder's rule) lay on M6 and M7.
+  # With GRT_CLOCK_NDR_UM > 0, every clock net without a rule whose pins span
+  # more than that (half perimeter) gets the tree builder's rule.
+  if {$::env(GRT_CLOCK_NDR_UM) > 0} {
+    set ndr_nets 0
+    set limit [ord::microns_to_dbu $::env(GRT_CLOCK_NDR_UM)]
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule CTS_NDR_0]
+    if {$rule eq "NULL"} {
+      utl::error FLW 20 "no rule CTS_NDR_0 from the tree builder to give the long clock nets"
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] < 2} {
+        continue
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $limit} {
+        $net setNonDefaultRule $rule
+        incr ndr_nets
+      }
+    }
+    puts "grt: rule CTS_NDR_0 given to $ndr_nets clock nets over $::env(GRT_CLOCK_NDR_UM) um"
+  }
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$grt_args
   estimate_parasitics -global_routing
   stage_summary 5_1_grt_before_repair

@@ -56,18 +56,40 @@ SLVT_MAX_PCT = 25
 # clock root (clk among them) to end without overflow, and run 10 then
 # started its repairs at -1.025 ns of setup with 0.200 ns of skew.
 PLACE_DENSITY = 0.60
+# Two sites of padding on each side of every cell in global placement
+# (PLACE_GLOBAL_PAD = 2, a trial of run 12) left that window 63% full after
+# the clock tree, but the first global route then took the non-default rule
+# off nine clock nets (the merges' gated roots, the root pads) and had not
+# ended after 283 extra iterations, so it was stopped. Without padding, the
+# scan chains by clock net and the planned slice skew below cut the hold
+# buffers from 10,281 (run 11) to 2,277, which left the window 72% full
+# (run 12).
+PLACE_GLOBAL_PAD = 0
+# Scan chains in runs of one clock net (flow/py/scan.py): on run 11's tree,
+# 6,516 of the 10,761 endpoints that missed hold at FF before repair were
+# scan inputs, mostly between merge entries behind different clock gates.
+SCAN_GROUP_BY_CLOCK = 1
 UTILIZATION_MAX = 90
 SETUP_MARGIN = 0
 REPAIR_TNS = 100
 
 # clock tree
 CTS_BRANCH_Y = 135
+# The slices' registers are clocked 40 ps after the top's mean at SS (about
+# 23 ps at FF), since their outputs missed hold at FF by up to 31 ps into top
+# registers while their inputs had 46 ps or more of hold and the outputs 87
+# ps or more of setup (run 11's tree, flow/scripts/partition_clock.tcl).
+CTS_BRANCH_SKEW_PS = psu_slice 40
 # The tree builder's gated and ungated trees came out up to 150 ps apart at
 # the fast corner (gated later), and the ungated registers alone spread over
 # 160 ps at the slow corner: the sink groups are balanced by padding
 # (flow/scripts/clock_balance.tcl). A BUFx4 pad gives about 22 ps there.
 CTS_BALANCE_SINKS = 1
 CTS_PAD_PS = 22
+# Repeaters on register tree nets with loads over 100 um from their driver
+# (flow/scripts/clock_balance.tcl): run 11's first global route took 709 ps
+# on one such net.
+CTS_REPEAT_UM = 100
 # With the groups balanced, hold repair after the tree still stopped at the
 # limit of 20% (6,822 buffers, -0.035 ns): paths between groups see the 5%
 # derate on about 0.4 ns of unshared tree at the fast corner. The top's core
@@ -103,6 +125,11 @@ ECO_DRT_END_ITERATION = 30
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
+# Clock nets spanning more than 100 um (ten on run 12) get the tree
+# builder's non-default rule before the global route, which otherwise left
+# such nets on M2 to M5 (flow/scripts/route.tcl, run 12). At 50 um (80
+# nets) the first global route still needed over 34 extra iterations.
+GRT_CLOCK_NDR_UM = 100
 # Partition branches padded on extracted wires against the partitions' own
 # timing views (flow/scripts/branch_skew.tcl): on run 9's global routes the
 # partitions' registers came 30 to 39 ps before the top's.
