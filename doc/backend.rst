@@ -581,27 +581,25 @@ Open items
 
 - The top's last judged layout is run 8 (commit 1647d87, run 9's slice views), which cannot be
   closed by an ECO: its nets into the partitions were not slew-limited (see the constraints
-  document, Drivers and loads). It is placed and routed again from the floorplan with slice run 11's
-  views and the slew limit. Run 9 reached a clean global route but its detailed route did not
-  converge in time (10,981 markers after six iterations) and was stopped; runs 10 and a 0.52 trial
-  lowered the placement density and congested the clock root instead. Run 11 (0.60 again, branches
-  balanced by the partitions' views) spread its clock tree over 0.551 to 1.196 ns on its first
-  global route: the late registers hang below ``clknet_1_0_0_clk``, a net of three loads whose
-  ``BUFx12`` driver at x = 269 um reaches a balancing pad at x = 22 um, 100 fF and 709 ps at SS on
-  the global route (the same net that the incremental route had laid on M2 to M4 in run 9). The
-  clock tree stage builds such a net from its estimate; it needs a repeater or a nearer pad. Its
-  timing repair then stopped with GRT-0229. No top run since run 8 has been detailed-routed, taken
-  through the ECO stage, finished or judged.
-- The top's spine beside the west slices and the cache (x 170-220 um, y 120-150 um) ends 81% (run 8)
-  to 88% (run 9) full of cells, a sixth of it hold buffers (about 10,000 to 11,700 on the whole
-  top), and that is where run 9's detailed route stalled. Lowering the global placement density
-  did not solve it. Fewer hold buffers (a tree whose groups share more than the root, so that the 5%
-  derate asks for less) or more room in the spine are the remaining remedies; neither was tried.
-- In the global route stage's timing repair, run 10 stopped twice with GRT-0229 (an edge usage of
-  65535 at gcell (373, 248), in the crowded spine), which is a count of the incremental global route
-  that went below zero; routing the design repairs first (``GRT_SPLIT_INCREMENTAL``) did not avoid
-  it. Run 11, at the density of 0.60, met it too (gcell 145, 264), after its first global route had
-  already left the tree 0.645 ns of skew; run 9 (one incremental route, tree cells locked) did not.
+  document, Drivers and loads). Runs 9 to 11 were stopped (run 9 in its detailed route, with the
+  spine beside the west slices 88% full; runs 10 and 11 in their global route stage). Run 12
+  (7aa7eee) reached its global route with setup -0.007 ns at SS, hold +0.005 ns at FF, 0.043 ns of
+  skew and no overflow, and its detailed route was started from there: DETAILED_ROUTE_STATUS
+- Run 12's development flat timing on its global routes (``flat_timing_run12_grt.txt``) has no
+  hold violation at either corner (+8.8 ps at SS, +4.3 ps at FF) and misses setup at SS by 32.6 ps
+  on six paths from the input ``out_ready`` to the final merge's clock gate enables and order
+  counter, which the ECO stage's repair on extracted wires is to close. The slices' registers came
+  45.9 to 72.4 ps after the top's mean at SS against the planned 40 ps, and ``u_slice1`` fails the
+  flat clock tree check (32.4 ps over its plan, limit 30 ps); the ECO stage's branch pads only delay
+  early branches. The slices' scan crossings exceed their outside budget (up to 796.1 ps against
+  705.6 ps, with +55.2 ps of slack), as in run 9.
+- In the global route stage's timing repair, runs 10 and 11 stopped with GRT-0229 (an edge usage of
+  65535, a count of the incremental global route that went below zero); routing the design repairs
+  first (``GRT_SPLIT_INCREMENTAL``) did not avoid it. Run 12, with a tree that needed far fewer
+  repairs, did not meet it. Two trial global routes of run 12 stopped with GRT-0183 (a heap
+  underflow in the maze route) on a clock net with the non-default rule that crossed the cache; with
+  that net's repeaters in the channel beside the cache it did not recur. Neither fault was reduced to
+  a small case.
 - The partitions' timing views still carry no ``max_transition`` on their input pins; the limit is
   set by the top's SDC instead. Whether the top's repeaters bring the partitions' input paths within
   their budgets is for flat timing of run 9 to show.

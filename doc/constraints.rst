@@ -184,10 +184,16 @@ pin, grouped as the top's own registers, each partition instance's registers and
 SRAMs. The summary gives for each group the number of sinks, the arrival at the partition's clock pin,
 the minimum, mean and maximum arrival (each sink at the mean of its early and late arrival) and the
 skew, and the same over the whole chip. A partition instance whose mean register arrival differs from
-the top's registers' mean by more than 30 ps fails the run, which is the limit of the sign-off
-command's clocks check for registers on port paths in ASAP7. The check is not run in shift mode: there
-OpenSTA passes no edge through a clock gate whose SE is held at 1, so most sinks have no arrival, and
-the tree is the same in both modes. A planted delay of 100 ps on the clock arcs into ``u_slice0`` must fail it.
+the top's registers' mean plus the partition's planned skew by more than 30 ps fails the run; 30 ps
+is the limit of the sign-off command's clocks check for registers on port paths in ASAP7. The planned
+skew is the top's ``CTS_BRANCH_SKEW_PS`` (from run 12, 40 ps for the slices and none for the cache),
+which the make targets read from the top's settings and pass as ``--tree-planned``. It is the slow
+corner's figure and is held at both corners, so at FF, where the planned 40 ps come to about 23 ps,
+the check is looser than at SS; that is a known weakness of the check. The check is not run in shift
+mode: there OpenSTA passes no edge through a clock gate whose SE is held at 1, so most sinks have no
+arrival, and the tree is the same in both modes. A planted delay of 100 ps on the clock arcs into
+``u_slice0`` must fail it with no planned skew, and with 100 ps planned for every slice the same tree
+must fail the other three slices and pass ``u_slice0``.
 
 Failures
 ~~~~~~~~
@@ -195,9 +201,12 @@ Failures
 The run exits with 1 on any setup or hold violation or flagged crossing. It exits with 2 when it
 cannot judge: a missing netlist, SPEF, SDC or Liberty file, an error or a time-out of ``sta`` (one hour
 a session), a line of its reports that is not understood, a cell without a timing view other than tap
-and fill cells, or a net with loads but no parasitics. ``make flat-timing-negative`` runs three bad cases
-and requires exactly these codes: the top's ``func`` SDC with a period of 600 ps, a missing slice
-SPEF, and one slice instance clocked 100 ps late.
+and fill cells, or a net with loads but no parasitics. A planned skew that is not pairs of a partition
+level and a number stops the clock tree check as one that could not run. ``make flat-timing-negative``
+runs four bad cases and requires exactly these codes: the top's ``func`` SDC with a period of 600 ps,
+a missing slice SPEF, one slice instance clocked 100 ps late, and the same with 100 ps planned for
+every slice. On the commit that added the planned skew all four failed as required (the fourth with
+``u_slice1`` to ``u_slice3`` over and ``u_slice0`` passing).
 
 Development runs
 ~~~~~~~~~~~~~~~~

@@ -9,7 +9,11 @@ FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x21.lib
 # the Makefile exports every variable, so the script finds these in its environment
 FLAT_LIBS_SLOW := $(call corner_libs,SS,$(FLAT_VT_TAGS)) $(FLAT_MACRO_LIBS)
 FLAT_LIBS_FAST := $(call corner_libs,FF,$(FLAT_VT_TAGS)) $(FLAT_MACRO_LIBS)
-FLAT := $(PYTHON) scripts/flat_timing.py
+FLAT_PLANNED := $(shell sed -n 's/^CTS_BRANCH_SKEW_PS *= *//p' flow/settings/psu_top.mk)
+# the partitions' planned skew as the top's settings give it (the slow corner's
+# figure, held at both corners)
+FLAT_BASE := $(PYTHON) scripts/flat_timing.py
+FLAT := $(FLAT_BASE) --tree-planned "$(FLAT_PLANNED)"
 
 # final layouts with their extraction, both corners and modes
 flat-timing:
@@ -33,8 +37,9 @@ flat-timing-dev-estimate:
 	  --spef $(level)=$(FLAT_ESTIMATE)/$(level).spef) $(FLAT_ARGS)
 
 # Each case must fail with its own exit code: 1 for a period of 600 ps, which
-# paths and crossings miss, 2 for a missing SPEF, and 1 for u_slice0 clocked
-# 100 ps after the top. The empty SPEF files only stand in for inputs that are
+# paths and crossings miss, 2 for a missing SPEF, 1 for u_slice0 clocked
+# 100 ps after the top, and 1 for the same tree with 100 ps planned for every
+# slice, where the other three slices fail and u_slice0 passes. The empty SPEF files only stand in for inputs that are
 # present, since a missing input stops the run before sta reads any.
 FLAT_NEGATIVE := $(FLAT_OUT)/negative
 
@@ -89,13 +94,13 @@ unexport FLAT_TREE_FAULT
 flat-timing-negative: $(FLAT_DEV)/psu_top.v | $(FLAT_NEGATIVE)
 	sed 's/-period 1176 /-period 600 /' constraints/psu_top_func.sdc > $(FLAT_NEGATIVE)/psu_top_func_600.sdc
 	grep -q -- '-period 600 ' $(FLAT_NEGATIVE)/psu_top_func_600.sdc
-	status=0; $(FLAT) --out $(FLAT_NEGATIVE)/period $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
+	status=0; $(FLAT_BASE) --out $(FLAT_NEGATIVE)/period $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
 	  --corners slow --modes func --sdc func=$(FLAT_NEGATIVE)/psu_top_func_600.sdc || status=$$?; \
 	  echo "period of 600 ps: exit $$status"; test $$status -eq 1
 	grep -E "^flat timing: FAIL" $(FLAT_NEGATIVE)/period/summary.txt
 	grep -E "^FAILED: slow func: [1-9][0-9]* partition crossings over" $(FLAT_NEGATIVE)/period/summary.txt
 	touch $(FLAT_NEGATIVE)/present.spef
-	status=0; $(FLAT) --out $(FLAT_NEGATIVE)/spef $(FLAT_DEV_NETLISTS) --corners slow --modes func \
+	status=0; $(FLAT_BASE) --out $(FLAT_NEGATIVE)/spef $(FLAT_DEV_NETLISTS) --corners slow --modes func \
 	  --spef psu_top=$(FLAT_NEGATIVE)/present.spef --spef psu_cache=$(FLAT_NEGATIVE)/present.spef \
 	  --spef psu_slice=$(FLAT_NEGATIVE)/absent.spef || status=$$?; \
 	  echo "missing SPEF: exit $$status"; test $$status -eq 2
@@ -103,10 +108,16 @@ flat-timing-negative: $(FLAT_DEV)/psu_top.v | $(FLAT_NEGATIVE)
 	grep -F "FAILED: missing input $(FLAT_NEGATIVE)/absent.spef" $(FLAT_NEGATIVE)/spef/summary.txt
 	$(file >$(FLAT_NEGATIVE)/tree_fault.tcl,$(value FLAT_TREE_FAULT))
 	cat constraints/psu_top_func.sdc $(FLAT_NEGATIVE)/tree_fault.tcl > $(FLAT_NEGATIVE)/psu_top_func_tree.sdc
-	status=0; $(FLAT) --out $(FLAT_NEGATIVE)/tree $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
+	status=0; $(FLAT_BASE) --out $(FLAT_NEGATIVE)/tree $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
 	  --corners slow --modes func --sdc func=$(FLAT_NEGATIVE)/psu_top_func_tree.sdc || status=$$?; \
 	  echo "u_slice0 clocked 100 ps late: exit $$status"; test $$status -eq 1
 	grep -E "^flat timing: FAIL" $(FLAT_NEGATIVE)/tree/summary.txt
 	test "$$(grep -c '^FAILED: slow func: .* registers clocked' $(FLAT_NEGATIVE)/tree/summary.txt)" -eq 1
-	grep -E "^FAILED: slow func: u_slice0 registers clocked \+100\.0 ps from the top's mean, limit 30 ps$$" \
+	grep -E "^FAILED: slow func: u_slice0 registers clocked \+100\.0 ps from the top's mean, planned \+0\.0 ps, limit 30 ps$$" \
 	  $(FLAT_NEGATIVE)/tree/summary.txt
+	status=0; $(FLAT_BASE) --out $(FLAT_NEGATIVE)/planned $(FLAT_DEV_NETLISTS) --no-parasitics --clocks ideal \
+	  --corners slow --modes func --sdc func=$(FLAT_NEGATIVE)/psu_top_func_tree.sdc \
+	  --tree-planned "psu_slice 100" || status=$$?; \
+	  echo "u_slice0 clocked 100 ps late, 100 ps planned for every slice: exit $$status"; test $$status -eq 1
+	test "$$(grep -c '^FAILED: slow func: u_slice[123] registers clocked .* planned +100.0 ps' $(FLAT_NEGATIVE)/planned/summary.txt)" -eq 3
+	! grep -q '^FAILED: slow func: u_slice0 registers clocked' $(FLAT_NEGATIVE)/planned/summary.txt

@@ -49,6 +49,10 @@ top global route (run 10)      psu_top   grt        -1.025   n/a      -0.122   0
 top density 0.52, clock tree   psu_top   cts        -0.066   -0.112   -0.026   not run    n/a    not kept   f15da03
 top clock tree (run 11)        psu_top   cts        +0.012   0.000    -0.007   not run    n/a    not kept   record
 top global route (run 11)      psu_top   grt        -0.485   n/a      -0.549   0          n/a    not kept   record
+top cell padding 2, tree       psu_top   cts        -0.001   -0.001   -0.004   not run    n/a    6,680      7aa7eee
+top clock tree (run 12)        psu_top   cts        +0.020   0.000    +0.001   not run    n/a    6,460      7aa7eee
+top global route, no rule      psu_top   grt        -0.157   -5.304   -0.116   0          n/a    not kept   7aa7eee
+top global route (run 12)      psu_top   grt        -0.007   -0.020   +0.005   0          n/a    6,475      7aa7eee
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -133,3 +137,36 @@ before repair; its global route row gives those figures), and its timing repair 
 GRT-0229 at another edge (gcell 145, 264). The 0.52 trial was stopped in its first global route,
 which had taken the rule off four clock nets in six rounds of extra iterations. Neither run wrote a
 database of its global route.
+
+Run 12 came from an analysis of run 11's tree before its hold repair (placement estimates, scan
+enable free): 10,761 endpoints missed hold at FF, 6,516 of them scan inputs (worst -40.8 ps), 3,050
+top registers fed straight by a partition output (worst -30.6 ps) and 1,195 others. The scan chains
+had walked the flops by location, so the bits of the merge entries, each entry behind a clock gate
+of its own, alternated in the chains; from run 12 each chain strip is walked in runs of one clock
+net (``SCAN_GROUP_BY_CLOCK``). The slices' outputs missed hold by 20 to 31 ps while their inputs had
+at least 46 ps of hold and their outputs at least 87 ps of setup, so the slices' registers are now
+balanced 40 ps after the top's at SS (``CTS_BRANCH_SKEW_PS``). With both, the clock tree stage's hold
+repair found 1,957 misses (run 11: 12,538) and inserted 2,319 hold buffers (run 11: 10,281); the
+stage ended with 6,460 um2 of cells (run 9: 7,329) and 0.029 ns of skew at SS, and the crowded spine
+window was 72% full after the tree (run 9: 88%; hottest 10 um bin 79.7%, run 9: 96%), with 111 hold
+buffers in it (run 9: 2,483).
+
+A trial of the same commit with two sites of padding on every cell in global placement
+(``PLACE_GLOBAL_PAD=2`` on make's command line, before the two changes above were in the
+settings' final form) left the window 63% full after its tree, but its first global route took the
+non-default rule off nine clock nets in the merges and at the clock root and had not ended after
+283 extra iterations, so it was stopped (the padding row).
+
+Run 12's first global route (the row without the rule, made before the rule on long clock nets and
+the channel path of the repeaters were written) put the west half of the top's tree about 90 ps
+late and the attribute registers 150 ps late (0.525 to 0.755 ns at SS): ``clknet_1_0_0_clk``, whose
+three ``BUFx12`` loads stood up to 120 um away, lay mostly on M2 to M5 and took 229 to 243 ps. The
+global router kept only the nets with the tree builder's non-default rule on the clock layers. With
+that rule on every clock net over 50 um (80 nets) the next global route stopped with GRT-0183 (a
+heap underflow in its maze route) on a repeater net that crossed the cache, where the repeater meant
+for its middle had been legalised to its edge, and so did one with the rule over 100 um. With the
+repeaters' path through the channel east of the cache and the rule on the ten clock nets over 100
+um (7aa7eee), the first global route ended without overflow after 37 extra iterations at 0.043 ns of
+skew (setup -0.065 ns before repair), and the stage ended at -0.007 ns of setup and +0.005 ns of
+hold at FF with 58 more hold buffers. That global route was made in a folder of its own and copied
+into run 12's folder, whose clock tree is the same file; its detailed route started from there.

@@ -296,7 +296,20 @@ def arrival_stats(values):
             "skew": max(values) - min(values)}
 
 
-def read_tree(out, run, limit):
+def parse_planned(text):
+    """{level: ps} from "LEVEL PS ..." pairs, the top's CTS_BRANCH_SKEW_PS."""
+    words = text.split()
+    if len(words) % 2:
+        raise Broken(f"planned skew {text!r}: not pairs of a level and a time in ps")
+    planned = {}
+    for level, value in zip(words[0::2], words[1::2]):
+        if level not in LEVELS or level == "psu_top":
+            raise Broken(f"planned skew {text!r}: {level} is not a partition level")
+        planned[level] = number(value, f"planned skew of {level}")
+    return planned
+
+
+def read_tree(out, run, limit, planned):
     path = out / "clock_sinks.tsv"
     if not path.exists():
         raise Broken(f"{path} missing")
@@ -331,21 +344,23 @@ def read_tree(out, run, limit):
             raise Broken(f"{path}: {srams} SRAM clock pins in {inst}, expected {SRAMS[level]}")
 
     top = arrival_stats(arrivals[("top", "register")])
-    rows = [{"group": "top", "kind": "register", **top, "offset": None, "pin": None, "over": False}]
-    for inst in run["instance"]:
+    rows = [{"group": "top", "kind": "register", **top, "offset": None, "pin": None, "planned": None,
+             "over": False}]
+    for inst, level in run["instance"].items():
         pin = arrival_stats(arrivals[(inst, "clock_pin")])["mean"]
         for kind in ("register", "sram"):
             stats = arrival_stats(arrivals[(inst, kind)])
             offset = stats["mean"] - top["mean"]
-            rows.append({"group": inst, "kind": kind, **stats, "offset": offset, "pin": pin,
-                         "over": kind == "register" and abs(offset) > limit})
+            plan = planned.get(level, 0.0)
+            rows.append({"group": inst, "kind": kind, **stats, "offset": offset, "pin": pin, "planned": plan,
+                         "over": kind == "register" and abs(offset - plan) > limit})
     chip = arrival_stats([value for (group, kind), values in arrivals.items() if kind != "clock_pin"
                           for value in values])
     return {"rows": rows, "chip": chip, "limit": limit}
 
 
 def tree_table(tree):
-    header = ["Group", "Sinks", "Clock pin", "Min", "Mean", "Max", "Skew", "Mean - top", "Check"]
+    header = ["Group", "Sinks", "Clock pin", "Min", "Mean", "Max", "Skew", "Mean - top", "Planned", "Check"]
     rows = []
     for row in tree["rows"]:
         check = "-"
@@ -353,10 +368,11 @@ def tree_table(tree):
             check = f"over {tree['limit']:g}" if row["over"] else "pass"
         label = f"{row['group']} {'registers' if row['kind'] == 'register' else 'SRAMs'}"
         rows.append([label, row["sinks"], ps(row["pin"]), ps(row["min"]), ps(row["mean"]), ps(row["max"]),
-                     ps(row["skew"]), ps(row["offset"], True), check])
+                     ps(row["skew"]), ps(row["offset"], True),
+                     ps(row["planned"], True) if row["kind"] == "register" else "n/a", check])
     chip = tree["chip"]
     rows.append(["all sinks", chip["sinks"], "n/a", ps(chip["min"]), ps(chip["mean"]), ps(chip["max"]),
-                 ps(chip["skew"]), "n/a", "-"])
+                 ps(chip["skew"]), "n/a", "n/a", "-"])
     return header, rows
 
 
@@ -389,7 +405,7 @@ def development_note(args):
 
 def tree_title(corner, mode, limit):
     return (f"Clock tree, {corner} corner, {mode} mode (ps, each sink at the mean of its early and late arrival, "
-            f"partition registers within {limit:g} of the top's mean)")
+            f"partition registers within {limit:g} of the top's mean plus their planned skew)")
 
 
 def describe_inputs(args, inputs, sdcs):
@@ -588,6 +604,11 @@ def main():
     # clocks). The default is the tighter 30 ps.
     parser.add_argument("--tree-limit", type=float, default=30.0,
                         help="largest difference in ps between a partition's mean register arrival and the top's")
+    # The top's clock tree stage balances each partition's registers its
+    # planned skew after the top's (CTS_BRANCH_SKEW_PS), and the limit holds
+    # around that.
+    parser.add_argument("--tree-planned", default="",
+                        help="planned skew of partition registers after the top's, 'LEVEL PS ...' pairs")
     parser.add_argument("--paths", type=int, default=5)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one sta session")
     parser.add_argument("--sta", default="sta")
@@ -689,7 +710,7 @@ def run(args):
                 if mode != "func":
                     raise Skipped(f"{corner} {mode}: clock tree check not run in shift mode, "
                                   "where OpenSTA stops the clock at every clock gate with SE held at 1")
-                result["tree"] = read_tree(folder, run, args.tree_limit)
+                result["tree"] = read_tree(folder, run, args.tree_limit, parse_planned(args.tree_planned))
             except Skipped as note:
                 result["tree"] = None
                 skipped_notes.append(str(note))
@@ -703,7 +724,8 @@ def run(args):
                 for row in result["tree"]["rows"]:
                     if row["over"]:
                         failures.append(f"{corner} {mode}: {row['group']} registers clocked {row['offset']:+.1f} ps "
-                                        f"from the top's mean, limit {args.tree_limit:g} ps")
+                                        f"from the top's mean, planned {row['planned']:+.1f} ps, "
+                                        f"limit {args.tree_limit:g} ps")
                 chip = result["tree"]["chip"]
                 tree = f"clock skew {chip['skew']:.1f} ps over {chip['sinks']} sinks"
             print(f"  {corner} {mode}: setup {run['worst_slack_max']:+.1f} ps ({run['violations_max']} viol.), "

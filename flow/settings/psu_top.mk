@@ -62,7 +62,7 @@ PLACE_DENSITY = 0.60
 # off nine clock nets (the merges' gated roots, the root pads) and had not
 # ended after 283 extra iterations, so it was stopped. Without padding, the
 # scan chains by clock net and the planned slice skew below cut the hold
-# buffers from 10,281 (run 11) to 2,277, which left the window 72% full
+# buffers from 10,281 (run 11) to 2,319, which left the window 72% full
 # (run 12).
 PLACE_GLOBAL_PAD = 0
 # Scan chains in runs of one clock net (flow/py/scan.py): on run 11's tree,
