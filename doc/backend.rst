@@ -125,7 +125,7 @@ Setting                     Value                         Use
 ``GRT_SETUP_MARGIN``        0 ps                          setup repair on global route wires
 ``GRT_HOLD_MARGIN``         5 ps                          hold repair on global route wires
 ``GRT_SLEW_MARGIN``         15%                           slew and capacitance margin of repair_design
-``DRT_END_ITERATION``       64                            detailed route iterations
+``DRT_END_ITERATION``       64 (top 45)                   detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
 ``GRT_LOCK_CLOCK_CELLS``    0 (top 1)                     clock tree cells locked in that stage
@@ -584,7 +584,11 @@ Open items
   document, Drivers and loads). Runs 9 to 11 were stopped (run 9 in its detailed route, with the
   spine beside the west slices 88% full; runs 10 and 11 in their global route stage). Run 12
   (7aa7eee) reached its global route with setup -0.007 ns at SS, hold +0.005 ns at FF, 0.043 ns of
-  skew and no overflow, and its detailed route was started from there: DETAILED_ROUTE_STATUS
+  skew and no overflow, and its detailed route was started from there: its markers went from 24,512 after the first iteration to 4 after the 39th (run 8: 778 after six, 0
+  after 32), stayed at 4 (three shorts and a spacing marker on M2 and M3) to the 42nd, and the route
+  was stopped in its 43rd for want of time, without a routed database (``psu_top_route_run12_excerpt.txt``).
+  From run 12 the top's route ends after 45 iterations (``DRT_END_ITERATION``) and leaves what
+  remains to the ECO stage's route and rip rounds.
 - Run 12's development flat timing on its global routes (``flat_timing_run12_grt.txt``) has no
   hold violation at either corner (+8.8 ps at SS, +4.3 ps at FF) and misses setup at SS by 32.6 ps
   on six paths from the input ``out_ready`` to the final merge's clock gate enables and order
@@ -601,18 +605,24 @@ Open items
   that net's repeaters in the channel beside the cache it did not recur. Neither fault was reduced to
   a small case.
 - The partitions' timing views still carry no ``max_transition`` on their input pins; the limit is
-  set by the top's SDC instead. Whether the top's repeaters bring the partitions' input paths within
-  their budgets is for flat timing of run 9 to show.
+  set by the top's SDC instead. In the development flat timing on run 12's global routes every
+  partition input crossing but the scan inputs met its budgets (``view_data`` the worst, +367.2 ps
+  of slack at SS); the final layout's flat timing has not been run.
 - The top's routed clock tree was faster than its estimate and less even on run 8 (top registers
   0.497 to 0.595 ns at SS after routing, 0.602 to 0.644 ns estimated). In flat timing of run 8,
   ``u_slice3``'s view queue was clocked at 0.507 ns against 0.591 ns at the top's launching
-  register. Run 9's routed tree has not been measured yet; the ECO stage pads early port registers
-  but does not rebalance the tree.
+  register. No top run since run 8 has a routed tree to measure; the ECO stage pads early port
+  registers and early partition branches but does not rebalance the tree or delay a late branch.
 - The ECO stage's new route handling (wires that enter a new partition obstruction removed before
   the route, nets at remaining markers routed again in rounds) has not yet run on a design that
   needed it: on run 8 it was stopped within minutes, when run 9 was started.
-- The slice's global route stamp no longer matches its inputs, since ``flow/scripts/route.tcl``
-  changed (6d0b728, f15da03). With the slice's settings (``GRT_ALLOW_CONGESTION``,
+- Since 7aa7eee the partitions' stamps no longer match from their outline stage on
+  (``flow/py/scan.py``, ``flow/scripts/global_place.tcl`` and ``flow/scripts/route.tcl`` changed, and
+  the stages' settings gained ``PLACE_GLOBAL_PAD``, ``SCAN_GROUP_BY_CLOCK``, ``CTS_REPEAT_UM`` and
+  ``GRT_CLOCK_NDR_UM``, all 0 for the partitions, which by reading of the scripts should give the same results; the
+  global placement gains padding arguments of 0): a make of a partition would redo it from its
+  outline, which was not run. Before that, the slice's global route
+  stamp no longer matched its inputs, since ``flow/scripts/route.tcl`` changed (6d0b728, f15da03). With the slice's settings (``GRT_ALLOW_CONGESTION``,
   ``GRT_LOCK_CLOCK_CELLS`` and ``GRT_SPLIT_INCREMENTAL`` all 0) the stage runs the same commands as
   before, but that was not confirmed by running it: a make of the slice would redo its global and
   detailed route. Its ECO and finish stages were run again with the ECO script of 07250bc (since

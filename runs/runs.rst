@@ -53,6 +53,7 @@ top cell padding 2, tree       psu_top   cts        -0.001   -0.001   -0.004   n
 top clock tree (run 12)        psu_top   cts        +0.020   0.000    +0.001   not run    n/a    6,460      7aa7eee
 top global route, no rule      psu_top   grt        -0.157   -5.304   -0.116   0          n/a    not kept   7aa7eee
 top global route (run 12)      psu_top   grt        -0.007   -0.020   +0.005   0          n/a    6,475      7aa7eee
+top detailed route (run 12)    psu_top   route      stopped  stopped  stopped  0          4      6,475      7aa7eee
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -170,3 +171,11 @@ um (7aa7eee), the first global route ended without overflow after 37 extra itera
 skew (setup -0.065 ns before repair), and the stage ended at -0.007 ns of setup and +0.005 ns of
 hold at FF with 58 more hold buffers. That global route was made in a folder of its own and copied
 into run 12's folder, whose clock tree is the same file; its detailed route started from there.
+
+Run 12's detailed route, at 12 threads, went 24,512, 8,045, 7,222, 1,880, 1,294, 984 markers over its
+first six iterations (run 8: 26,387 to 778, run 9: 37,589 to 10,981), reached 99 after 14, 24 after
+26 and 4 after 39, and held 4 (three shorts and a spacing marker on M2 and M3) to its 42nd iteration,
+2 hours 50 minutes in. Its 43rd iteration had taken 7 minutes to 90% when the route was stopped for
+want of time, so it wrote no routed database (``psu_top_route_run12_excerpt.txt``). The picture of
+run 12 after its clock tree stage, ``psu_top_run12_cts.png``, was made by ``make picture`` with
+``PICTURE_STAGE=4_cts`` from that database.

@@ -137,3 +137,8 @@ ECO_BRANCH_SKEW = 1
 # design and timing repairs of the global route stage legalised and routed
 # one after the other (see flow/scripts/route.tcl, run 10)
 GRT_SPLIT_INCREMENTAL = 1
+# Run 12's detailed route stood at 4 markers from its 39th iteration, and
+# its 43rd iteration had taken 7 minutes to 90% when it was stopped for
+# want of time. The route stops after 45, and the ECO stage's route and rip
+# rounds take what markers remain.
+DRT_END_ITERATION = 45

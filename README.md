@@ -28,22 +28,23 @@ Run 8 cannot be closed by an ECO: the partitions' timing views have no slew limi
 pins, and with the limit that the top's SDC now sets on the design (a283ff8) an own `sta` run finds
 1,887 partition input pins over 320 ps on run 8, up to 1.54 ns, which is where flat timing of run 8
 misses setup by 0.223 ns. The top is being placed and routed again from its floorplan with slice run
-11's views. Run 9 buffered 1,275 nets for the limit and, with the clock tree's cells locked in the
-global route stage (6d0b728), reached setup +0.002 ns and hold +0.004 ns (FF) on global routes with
-no overflow; a development flat timing run on those routes gave setup +8.2 ps at SS and hold -5.5 ps
-at FF. Its detailed route was stopped at 10,981 markers after six iterations (run 8: 778), where the
-spine beside the west slices and the cache was 88% full of cells. Lower placement densities (runs 10
-and a 0.52 trial) congested the clock root in global routing instead. Run 11, at 0.60 again with the
-partition branches balanced by the partitions' views, spread its clock tree from 0.551 to 1.196 ns
-on its first global route (one long clock net of the tree, 709 ps at SS) and stopped in its timing
-repair with a global router fault (GRT-0229). No top run has been detailed-routed, finished or
-judged since run 8 (see the back end document, Open items). The layout checks, the scan shift
-simulation and the netlist four-state check pass on both final partitions and on the top's run 8,
-whose final netlists also give the hit latency of 35 cycles in simulation.
+11's views. Runs 9 to 11 were stopped: run 9's detailed route did not converge where the spine beside
+the west slices and the cache was 88% full of cells (a sixth of them hold buffers), and runs 10 and
+11 stopped in their global route stage. Run 12 (7aa7eee) stitches the scan chains in runs of one
+clock net and clocks the slices 40 ps after the top's registers, which cut the hold buffers from
+10,281 to 2,319 and left that spine window 72% full; repeaters on long clock tree nets (through the
+channels beside the partitions) and the tree builder's non-default rule on clock nets over 100 um
+keep the tree even on the global routes. Its global route stage ended with setup -0.007 ns at SS,
+hold +0.005 ns at FF, 0.043 ns of skew and no overflow, and a development flat timing run on those
+routes has no hold violation at either corner and misses setup by 32.6 ps on six input paths
+(`runs/flat_timing_run12_grt.txt`). Its detailed route (12 threads) went from 24,512 markers after its first iteration to 4 after its 39th (run 8: 778 after six), held 4 to its 42nd and was stopped in its 43rd for want of time (`runs/psu_top_route_run12_excerpt.txt`); it did not write a routed database. The top has not been through its ECO stage,
+finished or judged since run 8 (see the back end document, Open items). The layout checks, the scan
+shift simulation and the netlist four-state check pass on both final partitions and on the top's run
+8, whose final netlists also give the hit latency of 35 cycles in simulation.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup (run 8 final); +0.008 ns setup and -0.0055 ns hold in a development flat run on run 9's global routes | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8, `runs/flat_timing_run9_grt.txt` (84a1c7b) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup (run 8 final); top run 12 at its global route -0.007 ns setup, +0.005 ns hold; -0.0326 ns setup and +0.0043 ns hold (FF) in a development flat run on run 12's global routes | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8, `runs/flat_timing_run12_grt.txt` (75a572e) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
 | Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 8, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; 46dccdc final) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
@@ -54,7 +55,7 @@ whose final netlists also give the hit latency of 35 cycles in simulation.
 | Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 36,993 top routed | specification, Size |
 | Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.80% (VSS) at the partitions' centre nodes, 1.31% and 1.90% at its own cells | sign-off runs, `make ir-top-cells` (run 8) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels); runs 9 to 11 not routed | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels); runs 9 to 12 not judged | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
