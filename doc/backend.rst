@@ -125,7 +125,7 @@ Setting                     Value                         Use
 ``GRT_SETUP_MARGIN``        0 ps                          setup repair on global route wires
 ``GRT_HOLD_MARGIN``         5 ps                          hold repair on global route wires
 ``GRT_SLEW_MARGIN``         15%                           slew and capacitance margin of repair_design
-``DRT_END_ITERATION``       64 (top 45)                   detailed route iterations
+``DRT_END_ITERATION``       64 (top 20)                   detailed route iterations
 ``GRT_LAYER_ADJUSTMENTS``   none (slice M2 0.30, M3 0.15) further reduction on single layers
 ``GRT_ALLOW_CONGESTION``    0 (top 1)                     overflow left to the detailed router
 ``GRT_LOCK_CLOCK_CELLS``    0 (top 1)                     clock tree cells locked in that stage
@@ -136,9 +136,9 @@ Setting                     Value                         Use
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
 ``ECO_PORT_SKEW``           0 (top 1)                     pads at early port registers' clock pins
 ``PORT_SKEW_MARGIN_PS``     10                            margin inside the port window
-``ECO_BRANCH_SKEW``         0 (top 1)                     pads at early partition clock branches
-``ECO_BRANCH_PADS_MAX``     3                             at most this many pads a branch
-``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 30)    iterations of the ECO's detailed route
+``ECO_BRANCH_SKEW``         0 (top 1)                     pads early partition clock branches, unpads late ones
+``ECO_BRANCH_PADS_MAX``     3                             at most this many pads added to or taken from a branch
+``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 20)    iterations of the ECO's detailed route
 ``ECO_RIP_ROUNDS``          2                             rounds that route the nets at markers again
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
@@ -226,7 +226,7 @@ the route stood at 4 markers from its 35th to its 44th iteration (M2 and M3 shor
 layers where that net's wire entered the obstruction; the report of those markers was not written,
 since the run was stopped), and each late iteration took up to 24 minutes.
 
-The detailed route stops after ``ECO_DRT_END_ITERATION`` iterations (the top sets 30). If markers
+The detailed route stops after ``ECO_DRT_END_ITERATION`` iterations (the top sets 20). If markers
 remain, the wires of the signal nets that the marker report names are removed and those nets are
 routed again from their guides, up to ``ECO_RIP_ROUNDS`` times; the report before each round is kept
 as ``5_3_eco_drc_before_roundN.rpt``. Supply nets, cells and obstructions named at a marker are left
@@ -300,6 +300,13 @@ by up to 20 to 31 ps (250 to 380 pins a slice), each into a top register with no
 while the slices' inputs had at least 46 ps of hold and the outputs at least 87 ps of setup at SS
 (placement estimates). The cache's outputs were at -0.1 ps and its inputs at +25 ps, and the cache
 keeps no skew. The ECO stage's branch pads (``flow/scripts/branch_skew.tcl``) use the same delays.
+On extracted wires that script pads a partition whose registers are more than half a pad early, and
+takes out the tree stage's branch pad next to the first branch buffer of one that is more than half
+a pad late, up to ``ECO_BRANCH_PADS_MAX`` (3) times, in one direction a partition. The tree stage
+pads in whole pads and left ``u_slice1`` 21 ps after the other slices on run 12 (0.585 ns against
+0.560 to 0.564 ns at SS). On run 12's global route database with placement estimates (a scratch
+session, not an ECO) the script found ``u_slice1`` +21.6 ps from its plan, took out one pad and
+then found it at -3.1 ps; the other partitions lay within half a pad (-3.3 to +6.3 ps).
 
 Sink groups at the top
 ----------------------
@@ -587,15 +594,16 @@ Open items
   skew and no overflow, and its detailed route was started from there: its markers went from 24,512 after the first iteration to 4 after the 39th (run 8: 778 after six, 0
   after 32), stayed at 4 (three shorts and a spacing marker on M2 and M3) to the 42nd, and the route
   was stopped in its 43rd for want of time, without a routed database (``psu_top_route_run12_excerpt.txt``).
-  From run 12 the top's route ends after 45 iterations (``DRT_END_ITERATION``) and leaves what
-  remains to the ECO stage's route and rip rounds.
+  The top's route now ends after 20 iterations (``DRT_END_ITERATION``; run 12 had 38 markers after
+  its 20th) and leaves what remains to the ECO stage's route, whose first two iterations reroute
+  every region that its repairs touch, and to its rip rounds.
 - Run 12's development flat timing on its global routes (``flat_timing_run12_grt.txt``) has no
   hold violation at either corner (+8.8 ps at SS, +4.3 ps at FF) and misses setup at SS by 32.6 ps
   on six paths from the input ``out_ready`` to the final merge's clock gate enables and order
   counter, which the ECO stage's repair on extracted wires is to close. The slices' registers came
   45.9 to 72.4 ps after the top's mean at SS against the planned 40 ps, and ``u_slice1`` fails the
-  flat clock tree check (32.4 ps over its plan, limit 30 ps); the ECO stage's branch pads only delay
-  early branches. The slices' scan crossings exceed their outside budget (up to 796.1 ps against
+  flat clock tree check (32.4 ps over its plan, limit 30 ps); the ECO stage now takes a branch pad
+  out of a late branch. The slices' scan crossings exceed their outside budget (up to 796.1 ps against
   705.6 ps, with +55.2 ps of slack), as in run 9.
 - In the global route stage's timing repair, runs 10 and 11 stopped with GRT-0229 (an edge usage of
   65535, a count of the incremental global route that went below zero); routing the design repairs
@@ -612,7 +620,7 @@ Open items
   0.497 to 0.595 ns at SS after routing, 0.602 to 0.644 ns estimated). In flat timing of run 8,
   ``u_slice3``'s view queue was clocked at 0.507 ns against 0.591 ns at the top's launching
   register. No top run since run 8 has a routed tree to measure; the ECO stage pads early port
-  registers and early partition branches but does not rebalance the tree or delay a late branch.
+  registers, pads early partition branches and unpads late ones, but does not rebalance the tree.
 - The ECO stage's new route handling (wires that enter a new partition obstruction removed before
   the route, nets at remaining markers routed again in rounds) has not yet run on a design that
   needed it: on run 8 it was stopped within minutes, when run 9 was started.

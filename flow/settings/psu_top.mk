@@ -118,10 +118,12 @@ ECO_REPAIR = 1
 # 10 ps margin) before the mean get pad buffers at their clock pins: the
 # attribute handshake registers were 69 ps early after routing.
 ECO_PORT_SKEW = 1
-# The ECO's detailed route on run 8 stood at 4 markers from its 35th to its
-# 44th iteration, up to 24 minutes each. It stops at 30 iterations here; the
-# nets at what markers remain are then routed again (ECO_RIP_ROUNDS).
-ECO_DRT_END_ITERATION = 30
+# The ECO's detailed route on run 8 went from 4,453 markers to 20 in 12
+# iterations, then stood at 6 or 7 from its 17th to its 33rd and at 4 from
+# its 34th to its 44th, up to 24 minutes each. It stops at 20 iterations
+# here; the nets at what markers remain are then routed again
+# (ECO_RIP_ROUNDS).
+ECO_DRT_END_ITERATION = 20
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
@@ -137,8 +139,11 @@ ECO_BRANCH_SKEW = 1
 # design and timing repairs of the global route stage legalised and routed
 # one after the other (see flow/scripts/route.tcl, run 10)
 GRT_SPLIT_INCREMENTAL = 1
-# Run 12's detailed route stood at 4 markers from its 39th iteration, and
-# its 43rd iteration had taken 7 minutes to 90% when it was stopped for
-# want of time. The route stops after 45, and the ECO stage's route and rip
-# rounds take what markers remain.
-DRT_END_ITERATION = 45
+# Run 12's detailed route stood at 38 markers after its 20th iteration, 8
+# after its 31st and 4 from its 39th, and its 43rd iteration had taken 7
+# minutes to 90% when it was stopped for want of time (2 h 50 min in). The
+# ECO stage's route reroutes every region that its repairs touch in its
+# first two iterations (9 and 11 minutes on run 8), so the route stops after
+# 20 iterations and leaves what markers remain to the ECO's route and rip
+# rounds.
+DRT_END_ITERATION = 20
