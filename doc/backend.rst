@@ -196,10 +196,14 @@ extracted wires. A written copy of the database is extracted in a second session
 at both corners, so the stage's figures equal sign-off's. ``repair_design`` runs with a 5% slew margin,
 setup repair with ``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released. Setup repair
 resizes, swaps pins and clones but does not buffer, because on a routed block the resizer builds its
-buffer trees from the router's saved guides, which miss pins (RSZ-0074). Every net whose pins changed
+buffer trees from the router's saved guides, which miss pins (RSZ-0074). From run 12 it
+also swaps thresholds between LVT and RVT (SLVT stays out): the kit's flavours of a cell differ only
+in name and implant layer, so a swapped cell keeps its place and its nets keep their wires. On run
+12's global routes the worst setup paths, from ``out_ready`` to the final merge's clock gate
+enables, ran through RVT gates. Every net whose pins changed
 gets a placement estimate in place of its extraction, since the resizer updates no parasitics there.
-Unchanged cells are locked during legalisation, the wires of changed nets are removed, and an
-incremental global route and a detailed route connect them again. A hold endpoint that repair leaves
+Unchanged and threshold-swapped cells are locked during legalisation, the wires of changed nets are
+removed, and an incremental global route and a detailed route connect them again. A hold endpoint that repair leaves
 gets a delay cell of its own.
 
 The clock tree's non-default rules (double spacing on the root nets) are taken off every net before

@@ -45,6 +45,15 @@ write_spef $spef
   }
 }
 
+# A cell's footprint: its master's name less the threshold suffix. The
+# kit's L, R and SL flavours of a cell differ only in name and implant
+# layer (the same pins, size and metal), so a threshold swap moves no pin
+# and needs no new wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -123,8 +132,11 @@ if {$::env(ECO_REPAIR)} {
   # On a routed block repair_timing switches to routed parasitics and builds
   # its buffer trees from the global routes. Those come from the guides that
   # the router saved, which do not reach every pin (RSZ-0074), so setup
-  # repair resizes and does not buffer.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_vt_swap -skip_buffering
+  # repair resizes and does not buffer. It may swap thresholds (not to SLVT,
+  # which is kept out above), which touches no wire: on run 12's global
+  # routes the worst paths, from out_ready to the final merge's clock gate
+  # enables, ran through RVT gates.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_buffering
   estimate_changed_nets
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -144,15 +156,25 @@ if {$::env(ECO_REPAIR)} {
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
 
-  # only new and resized cells move
+  # only new and resized cells move (a threshold swap keeps its place)
   set locked {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [lindex [dict get $before $name] 0]
+    if {[footprint $old] eq [footprint $master]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      if {$old ne $master} {
+        incr swapped
+      }
     }
   }
+  puts "eco: $swapped cells swapped to another threshold"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus [dict get $status [$inst getName]]
@@ -172,8 +194,13 @@ if {$::env(ECO_REPAIR)} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $place} {
+      set place [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+      if {![dict exists $before [$inst getName]]} {
+        dict set touched $name $net
+        break
+      }
+      set old [dict get $before [$inst getName]]
+      if {[list [footprint [lindex $old 0]] {*}[lrange $old 1 end]] ne $place} {
         dict set touched $name $net
         break
       }
