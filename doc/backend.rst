@@ -193,7 +193,14 @@ ECO stage
 The last repairs run on the routed database (``flow/scripts/eco.tcl``, stage ``5_3_eco``) on
 extracted wires. A written copy of the database is extracted in a second session, because
 ``extract_parasitics`` rewrites the wires of the database that it runs on, and the SPEF is read back
-at both corners, so the stage's figures equal sign-off's. ``repair_design`` runs with a 5% slew margin,
+at both corners, so the stage's figures equal sign-off's. The SDC is read only once that first
+extraction is on the timer: its port delays count from the register whose clock arrival lies nearest
+the mean when it is read (``at_mean_arrival``), and read at the start of the stage, before any wire
+was annotated, it took on run 12 a register that the extraction put at 0.521 ns against the final
+stage's 0.550 ns, so that the repairs saw input paths 29 ps better than the final report did
+(``attr_ret_valid`` to the attribute clock gate: -1.4 ps against -30.4 ps). With the SDC read after
+the extraction, the stage's first summary on run 12's ECO database gave the final report's -0.030 ns
+(a scratch session stopped after that summary); no whole ECO has run with it yet. ``repair_design`` runs with a 5% slew margin,
 setup repair with ``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released. Setup repair
 resizes, swaps pins and clones but does not buffer, because on a routed block the resizer builds its
 buffer trees from the router's saved guides, which miss pins (RSZ-0074). From run 12 it

@@ -8,7 +8,6 @@ if {$abstracts_changed && !$::env(ECO_REPAIR)} {
   error "eco: a partition abstract changed, and the ECO stage routes only with ECO_REPAIR = 1"
 }
 set ::clock_tree_built 1
-source flow/scripts/sdc_check.tcl
 source flow/scripts/backend_report.tcl
 source $::env(PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -42,6 +41,17 @@ write_spef $spef
 " >@ stdout 2>@ stderr
   foreach corner $corners {
     read_spef -corner $corner $spef
+  }
+  # The SDC's port delays count from the register whose clock arrival lies
+  # nearest the mean when the SDC is read (at_mean_arrival), so it is read
+  # once the first extraction is on the timer, as sign-off reads it. Read at
+  # the start of the stage, before any wire was annotated, it took a
+  # register that the extraction put at 0.521 ns against the final stage's
+  # 0.550 ns on run 12, and the repair saw input paths 29 ps better than
+  # the final report (attr_ret_valid: -1.4 against -30.4 ps).
+  if {![info exists ::constraints_read]} {
+    set ::constraints_read 1
+    uplevel #0 {source flow/scripts/sdc_check.tcl}
   }
 }
 
