@@ -597,25 +597,40 @@ floorplan stage.
 Open items
 ----------
 
-- The top's last judged layout is run 8 (commit 1647d87, run 9's slice views), which cannot be
-  closed by an ECO: its nets into the partitions were not slew-limited (see the constraints
-  document, Drivers and loads). Runs 9 to 11 were stopped (run 9 in its detailed route, with the
-  spine beside the west slices 88% full; runs 10 and 11 in their global route stage). Run 12
-  (7aa7eee) reached its global route with setup -0.007 ns at SS, hold +0.005 ns at FF, 0.043 ns of
-  skew and no overflow, and its detailed route was started from there: its markers went from 24,512 after the first iteration to 4 after the 39th (run 8: 778 after six, 0
-  after 32), stayed at 4 (three shorts and a spacing marker on M2 and M3) to the 42nd, and the route
-  was stopped in its 43rd for want of time, without a routed database (``psu_top_route_run12_excerpt.txt``).
-  The top's route now ends after 20 iterations (``DRT_END_ITERATION``; run 12 had 38 markers after
-  its 20th) and leaves what remains to the ECO stage's route, whose first two iterations reroute
-  every region that its repairs touch, and to its rip rounds.
-- Run 12's development flat timing on its global routes (``flat_timing_run12_grt.txt``) has no
-  hold violation at either corner (+8.8 ps at SS, +4.3 ps at FF) and misses setup at SS by 32.6 ps
-  on six paths from the input ``out_ready`` to the final merge's clock gate enables and order
-  counter, which the ECO stage's repair on extracted wires is to close. The slices' registers came
-  45.9 to 72.4 ps after the top's mean at SS against the planned 40 ps, and ``u_slice1`` fails the
-  flat clock tree check (32.4 ps over its plan, limit 30 ps); the ECO stage now takes a branch pad
-  out of a late branch. The slices' scan crossings exceed their outside budget (up to 796.1 ps against
-  705.6 ps, with +55.2 ps of slack), as in run 9.
+- The top's last judged layout is run 12 (placement to global route 7aa7eee, detailed route
+  512aa40 ending after 20 iterations at 38 markers, ECO and finish 5227fcd; ``runs.rst``). Its
+  sign-off run is in ``psu_top_signoff_run12.txt``: hold, port skew, the partition abstracts and
+  the clock checks now pass; setup misses by 0.031 ns at one endpoint (``attr_ret_valid`` to the
+  attribute clock gate), two scan enable buffer inputs are over the slew limit, and the ECO's route
+  left 28 markers (sign-off: 8 rule markers, 2 shorts, and 1 short in its LVS trace) at the
+  north-east corner of ``u_slice2``.
+- The ECO stage read its SDC before any wire was annotated, so its port delays counted from
+  another register than the final report's and sign-off's, and its repair saw ``attr_ret_valid``'s
+  path at -1.4 ps where the final report has -30.4 ps. ``eco.tcl`` reads the SDC after the first
+  extraction since 8732e39; that was tried in a scratch session up to the stage's first summary, not
+  in a whole ECO.
+- The route markers of run 12 all lie within 1.1 um of the north-east corner of ``u_slice2``,
+  where the slice abstract's obstruction ends flush with its north edge and 1.08 um inside its east
+  edge, so that top wires run in that strip, and where the west merge's dense block stands above
+  the slice. The ECO's detailed route stood at 10 markers from its 10th to its 20th iteration, and
+  the rip rounds, which route only the nets named at the markers again, ended at 20 and 28. A
+  trial that removed the wires of every net whose guides crossed a 2 um window round each of the 38
+  markers of the main route (2,251 nets) had not finished its first iteration after 40 minutes at 3
+  threads and was stopped. Not yet repaired: candidates are a routing obstruction over the corner
+  or cells moved off it.
+- The scan enable net ``net22918`` (about 250 um from the repair buffer ``wire22926`` to
+  ``scan_en_tree1_14`` and ``scan_en_tree1_15``) reaches 0.462 ns of slew at SS. The ECO's
+  ``repair_design`` runs with ``scan_en`` held at 0. In a scratch session with ``scan_en`` released it
+  reported one buffer inserted on two nets, but the timer on the read SPEF still gave 0.462 ns at
+  the same pin, so that change was not kept; the cause was not found.
+- Flat timing of run 12's final netlists (``flat_timing_run12.txt``) puts every partition within
+  its planned skew at both corners (slices +30.6 to +37.2 ps after the top's mean at SS against
+  +40, the cache -3.7 ps against 0), meets setup on the ``out_ready`` paths (+19.9 ps), and misses
+  setup on ``attr_ret_valid`` by 52.0 ps and hold at FF by up to 5.8 ps on 21 paths from cache
+  outputs into top registers, which sign-off, timing the cache by its view, passes. The branch
+  skew step took two pads off the cache's branch; the view-based hold repair does not see these
+  paths. The slices' scan ports stay over their outside budget in func mode (up to 779.1 ps
+  against 705.6 ps, +103.9 ps of slack).
 - In the global route stage's timing repair, runs 10 and 11 stopped with GRT-0229 (an edge usage of
   65535, a count of the incremental global route that went below zero); routing the design repairs
   first (``GRT_SPLIT_INCREMENTAL``) did not avoid it. Run 12, with a tree that needed far fewer
@@ -626,15 +641,18 @@ Open items
 - The partitions' timing views still carry no ``max_transition`` on their input pins; the limit is
   set by the top's SDC instead. In the development flat timing on run 12's global routes every
   partition input crossing but the scan inputs met its budgets (``view_data`` the worst, +367.2 ps
-  of slack at SS); the final layout's flat timing has not been run.
+  of slack at SS); in flat timing of run 12's final netlists they all meet their budgets
+  (``view_data`` +378.5 ps of slack at SS).
 - The top's routed clock tree was faster than its estimate and less even on run 8 (top registers
   0.497 to 0.595 ns at SS after routing, 0.602 to 0.644 ns estimated). In flat timing of run 8,
   ``u_slice3``'s view queue was clocked at 0.507 ns against 0.591 ns at the top's launching
-  register. No top run since run 8 has a routed tree to measure; the ECO stage pads early port
-  registers, pads early partition branches and unpads late ones, but does not rebalance the tree.
-- The ECO stage's new route handling (wires that enter a new partition obstruction removed before
-  the route, nets at remaining markers routed again in rounds) has not yet run on a design that
-  needed it: on run 8 it was stopped within minutes, when run 9 was started.
+  register. On run 12's extraction the top's registers lay between 0.483 and 0.549 ns at SS, and
+  its partitions' branches came 20.5 to 49.7 ps late by the ECO's measure, which took nine pads
+  out; the ECO stage pads early port registers, pads early partition branches and unpads late
+  ones, but does not rebalance the tree.
+- The ECO stage's rip rounds ran for the first time on run 12 and made the markers more (10, then
+  20, then 28); the removal of wires that enter a new partition obstruction has still not run on a
+  design that needed it.
 - Since 7aa7eee the partitions' stamps no longer match from their outline stage on
   (``flow/py/scan.py``, ``flow/scripts/global_place.tcl`` and ``flow/scripts/route.tcl`` changed, and
   the stages' settings gained ``PLACE_GLOBAL_PAD``, ``SCAN_GROUP_BY_CLOCK``, ``CTS_REPEAT_UM`` and

@@ -54,6 +54,11 @@ top clock tree (run 12)        psu_top   cts        +0.020   0.000    +0.001   n
 top global route, no rule      psu_top   grt        -0.157   -5.304   -0.116   0          n/a    not kept   7aa7eee
 top global route (run 12)      psu_top   grt        -0.007   -0.020   +0.005   0          n/a    6,475      7aa7eee
 top detailed route (run 12)    psu_top   route      stopped  stopped  stopped  0          4      6,475      7aa7eee
+top route, 20 iter. (run 12)   psu_top   route      not run  not run  not run  0          38     6,475      512aa40
+top ECO (run 12)               psu_top   eco        -0.001   -0.001   +0.004   n/a        28     6,481      5227fcd
+top final (run 12)             psu_top   finish     -0.030   -0.030   +0.004   n/a        28     6,481      5227fcd
+top flat timing (run 12)       psu_top   flat       -0.052   -0.052   -0.0058  n/a        n/a    6,481      5227fcd
+top sign-off run (run 12)      psu_top   signoff    -0.0310  -0.031   +0.00374 n/a        0      6,481      5227fcd
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -179,3 +184,41 @@ first six iterations (run 8: 26,387 to 778, run 9: 37,589 to 10,981), reached 99
 want of time, so it wrote no routed database (``psu_top_route_run12_excerpt.txt``). The picture of
 run 12 after its clock tree stage, ``psu_top_run12_cts.png``, was made by ``make picture`` with
 ``PICTURE_STAGE=4_cts`` from that database.
+
+Run 12 was then routed again from its global route with the detailed route ending after 20 iterations
+(512aa40): the same markers as before to the 20th iteration, 38 after it, in 1 hour 57 minutes at 12
+threads (the "20 iter." row). The ECO stage (5227fcd) read the extraction and found setup -0.045 ns
+and hold -0.018 ns at SS and -0.015 ns at FF, with the top's registers at 0.483 to 0.549 ns at SS
+(mean 0.510 ns, against 0.542 ns on the global routes). By its measure (clock pin plus the middle of
+the partition view's tree) every partition's registers came 20.5 to 49.7 ps after the top's mean plus
+their plan, so the branch skew step took nine of the tree stage's branch pads out (two each from the
+cache and ``u_slice0`` to ``u_slice2``, one from ``u_slice3``) and left them between -7.2 and -0.4 ps.
+Setup repair resized 116 cells, 109 of them threshold swaps; hold repair added 63 buffers; 66 cells
+were added and 143 nets routed again. The route stood at 10 markers from its 10th to its 20th
+iteration, and the two rip rounds, which routed the nets at the markers again, ended at 20 and then
+28 markers. All 28 lie within 1.1 um of the north-east corner of ``u_slice2`` (x 206.6 to 207.7 um, y
+113.9 to 115.6 um; 17 spacing, 9 shorts, 2 end-of-line, M2 to M6), where the slice abstract's
+obstruction ends flush with its north edge and 1.08 um inside its east edge, so that top wires run in
+that strip, and the west merge's registers stand just above the corner. The final stage's report
+(fill, extraction) gave -0.030 ns of setup at SS, from ``attr_ret_valid`` to the attribute clock gate,
+where the ECO's own last summary gave -0.001 ns: the ECO had read its SDC before any wire was
+annotated, and the port delays' reference register was another one (corrected in 8732e39, after the
+run). Flat timing of the final netlists (``flat_timing_run12.txt``) put every partition within its
+plan (slices +30.6 to +37.2 ps after the top's mean at SS against +40, the cache -3.7 ps against 0),
+met setup on the ``out_ready`` paths (+19.9 ps) and missed setup by 52.0 ps on ``attr_ret_valid`` and
+hold at FF by up to 5.8 ps on 21 cache outputs into top registers; the slices' scan ports stayed over
+their outside budget in func mode (779.1 ps against 705.6 ps, +104.9 ps of slack).
+``psu_top_run12_final.png`` is run 12's final database, drawn by ``flow/py/picture_dump.py`` and
+``flow/py/picture_render.py`` (the commands of ``make picture``, run by hand on
+``build/psu_top/6_final.odb``, since a make would now run the ECO stage again): the markers lie where
+the dense block of the west merge, between ``u_slice0``, ``u_slice2`` and the cache, meets the
+north-east corner of ``u_slice2``.
+
+The sign-off run on run 12 (``psu_top_signoff_run12.txt``, at ``-j 12``, 65 minutes, with the
+pending rows of run 8) ended SIGNOFF FAIL with 21 checks passed, drc among them (the deck found
+nothing; the route markers are spacing to the slice abstract's obstruction and shorts between top
+nets, which the deck does not judge). Hold (+0.00374 ns), port skew, the partition abstracts and the
+slice's level now pass, so their run 8 rows went; what fails is setup (-0.0310 ns, one endpoint),
+the slew of two scan enable buffer inputs, the routing markers and one short at the corner of
+``u_slice2``, and the drop at the partitions' centre nodes (the ``tool:`` rows), each now in a
+pending row. The DRC column of that row gives the deck's count.

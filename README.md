@@ -18,44 +18,42 @@ region and the east region.
 The design is **not signed off**. Both partitions are signed off: the cache's full run of `signoff`
 ends SIGNOFF PASS with 27 checks passed (726c0c5), and so does the slice's run 11 (27 checks, setup
 +0.0258 ns at SS, hold +0.00083 ns at FF; 8a4ed86), after the ECO stage's repairs were made to route
-(9d25ed4). The top's only full sign-off run so far is on its run 8 (placement, clock tree and routes
-of 1647d87, made with run 9's slice views, ECO repair off): SIGNOFF FAIL with 23 checks passed, drc
-and lvs among them, and macros (the slice abstract changed since), slack (setup -0.0463 ns, hold
--0.0431 ns), electrical (186 slew pins), clocks (port skew 0.069 ns), ir (2.64% and 2.80%, at the
-partitions' centre nodes) and levels (the slice's run then said FAIL) failing.
+(9d25ed4).
 
-Run 8 cannot be closed by an ECO: the partitions' timing views have no slew limit on their input
-pins, and with the limit that the top's SDC now sets on the design (a283ff8) an own `sta` run finds
-1,887 partition input pins over 320 ps on run 8, up to 1.54 ns, which is where flat timing of run 8
-misses setup by 0.223 ns. The top is being placed and routed again from its floorplan with slice run
-11's views. Runs 9 to 11 were stopped: run 9's detailed route did not converge where the spine beside
-the west slices and the cache was 88% full of cells (a sixth of them hold buffers), and runs 10 and
-11 stopped in their global route stage. Run 12 (7aa7eee) stitches the scan chains in runs of one
-clock net and clocks the slices 40 ps after the top's registers, which cut the hold buffers from
-10,281 to 2,319 and left that spine window 72% full; repeaters on long clock tree nets (through the
-channels beside the partitions) and the tree builder's non-default rule on clock nets over 100 um
-keep the tree even on the global routes. Its global route stage ended with setup -0.007 ns at SS,
-hold +0.005 ns at FF, 0.043 ns of skew and no overflow, and a development flat timing run on those
-routes has no hold violation at either corner and misses setup by 32.6 ps on six input paths
-(`runs/flat_timing_run12_grt.txt`). Its detailed route (12 threads) went from 24,512 markers after its first iteration to 4 after its 39th (run 8: 778 after six), held 4 to its 42nd and was stopped in its 43rd for want of time (`runs/psu_top_route_run12_excerpt.txt`); it did not write a routed database. The top has not been through its ECO stage,
-finished or judged since run 8 (see the back end document, Open items). The layout checks, the scan
-shift simulation and the netlist four-state check pass on both final partitions and on the top's run
-8, whose final netlists also give the hit latency of 35 cycles in simulation.
+The top's run 12 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO and finish at
+5227fcd) is routed, repaired on its extraction and finished, and its full sign-off run ends SIGNOFF
+FAIL with 21 checks passed (`runs/psu_top_signoff_run12.txt`). Hold (+0.00374 ns at FF), the port
+skew, the partition abstracts, the slice's level and the drc deck pass. Open: setup -0.0310 ns at one
+endpoint (`attr_ret_valid` to the attribute clock gate: the ECO read its SDC before its extraction and
+so timed the port delays from another register, corrected in 8732e39 but not yet rerun), two scan
+enable buffer inputs over the slew limit, 8 routing markers and 2 shorts (1 short in the LVS trace)
+all at the north-east corner of `u_slice2`, where the ECO's route and its rip rounds left 28 markers,
+and the drop at the partitions' centre nodes (`tool:` rows, 2.64% and 2.81%). Each has a row in
+`signoff/pending`; the run itself was made with run 8's rows, three of which (hold, port skew,
+abstracts) and the slice's level row it asked to remove. Runs 9 to 11 were stopped; run 12 scan-stitches
+in runs of one clock net, clocks the slices 40 ps after the top's registers, repeats the long clock
+nets through the channels and gives the clock nets over 100 um the tree's non-default rule, and its
+ECO took nine branch pads out of late partition branches and swapped 109 cells' thresholds
+(`runs/runs.rst`). Flat timing of the final netlists (`runs/flat_timing_run12.txt`) puts every
+partition within its planned skew and misses setup by 52.0 ps on the same input path and hold at FF
+by up to 5.8 ps on 21 cache outputs into top registers. The layout checks, the scan shift simulation
+(48 chains), the netlist four-state check and the hit latency (35 cycles) pass on run 12's final
+netlists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top -0.0463 ns setup, -0.0431 ns hold (run 8, Liberty views of the partitions); flat -0.223 ns setup (run 8 final); top run 12 at its global route -0.007 ns setup, +0.005 ns hold; -0.0326 ns setup and +0.0043 ns hold (FF) in a development flat run on run 12's global routes | sign-off runs (726c0c5 cache, 8a4ed86 slice, 9d25ed4 top record), `make flat-timing` on run 8, `runs/flat_timing_run12_grt.txt` (75a572e) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top run 12 -0.0310 ns setup (one endpoint), +0.00374 ns hold (Liberty views of the partitions); flat -0.052 ns setup, -0.0058 ns hold at FF (run 12 final) | sign-off runs (726c0c5 cache, 8a4ed86 slice, 5227fcd top run 12, recorded in this commit), `make flat-timing` on run 12 (`runs/flat_timing_run12.txt`) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
-| Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 8, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; 46dccdc final) |
+| Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 12, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; run 12 final at 5227fcd) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice, 0.11% top (final databases) | layout checks |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice, 0.20% top (final databases; top run 12) | layout checks |
 | Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.9% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 36,993 top routed | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.80% (VSS) at the partitions' centre nodes, 1.31% and 1.90% at its own cells | sign-off runs, `make ir-top-cells` (run 8) |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 29,833 top routed (run 12) | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.81% (VSS) at the partitions' centre nodes (run 12), 1.31% and 1.90% at its own cells (run 8) | sign-off runs, `make ir-top-cells` (run 8; not run on run 12) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 8: macros, slack, electrical, clocks, ir, levels); runs 9 to 12 not judged | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 12 at 5227fcd: setup, two slew pins, routing markers and a short at one corner, ir `tool:` rows; and run 8's stale pending rows) | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
@@ -73,7 +71,8 @@ The RTL is frozen at commit 23cb9df, the last change to `rtl/`. The runs since t
 changes to the flow only: synthesis now keeps every register under its RTL name (abbcc36), the
 top's clock tree balances its groups of registers (1647d87), and the ECO stage routes its repairs
 without the clock tree's non-default rules, takes in changed partition abstracts and pads early port
-registers (9d25ed4). Later RTL changes need a reason from a
+registers (9d25ed4), and its repairs swap thresholds and take branch pads out of late partition
+branches (5227fcd, 512aa40). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The starting utilizations (54% for the slice, 52% for the cache) give these outlines, which can join
@@ -90,11 +89,12 @@ the limits:
 The routed slice partition, from run 11 (commit 9d25ed4): the three plane SRAMs along the north edge,
 with their pin edges facing the two channels between them.
 
-![Routed top level](runs/psu_top_routed.png)
+![Routed top level](runs/psu_top_run12_final.png)
 
-The routed top level, run 8 (commit 1647d87, finished at 4276912): the partitions as blocks, the
-top's cells in the spine between the slice rows, the west and east regions and the attribute strip
-above the cache.
+The routed top level, run 12 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO
+and finish at 5227fcd): the partitions as blocks and the top's cells in the spine between the slice
+rows, the west and east regions and the attribute strip above the cache. Its 28 route markers lie at
+the north-east corner of `u_slice2`, where the west merge's dense block meets the slice.
 
 ![Routed cache partition](runs/psu_cache_routed.png)
 
