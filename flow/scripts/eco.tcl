@@ -101,6 +101,88 @@ proc slew_violations {stage} {
   return [sta::max_slew_violation_count]
 }
 
+# Long nets that the design repair leaves over their slew limit. Its sizing
+# reads the timer, which has the extraction, but it buffers by its own
+# estimate, which follows a Steiner tree and not the route round a
+# partition: on run 12 the scan-enable net from wire22926 ran 264 um round
+# the cache to scan_en_tree1_14/A (0.462 ns at SS against 0.32 ns) and stayed
+# so. Each input pin still over its limit gets a buffer halfway between its
+# driver and itself, moved out of the partitions' placement blockages.
+proc outside_blockages {x y} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 1.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list [expr {$x - $x0}] [list [expr {$x0 - $margin}] $y] \
+      [expr {$x1 - $x}] [list [expr {$x1 + $margin}] $y] \
+      [expr {$y - $y0}] [list $x [expr {$y0 - $margin}]] \
+      [expr {$y1 - $y}] [list $x [expr {$y1 + $margin}]]]
+    set best {}
+    foreach {distance point} $moves {
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $point]
+      }
+    }
+    lassign [lindex $best 1] x y
+  }
+  return [list $x $y]
+}
+
+proc pin_location {pin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc buffer_slew_violators {stage cell} {
+  set report $::reports/${stage}_slew.txt
+  report_check_types -max_slew -violators > $report
+  set inserted 0
+  set violators [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} [exec cat $report]]
+  if {[llength $violators] / 3 != [sta::max_slew_violation_count]} {
+    error "eco: $report lists [expr {[llength $violators] / 3}] pins over max slew, the timer counts [sta::max_slew_violation_count]"
+  }
+  foreach {line pin slack} $violators {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
+      puts "eco: $pin over its slew limit ($slack ps) is not a cell input, not buffered"
+      continue
+    }
+    set net [get_nets -of_objects $sta_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet -of_objects $net]
+    }
+    if {[llength $driver] != 1} {
+      error "eco: net [get_full_name $net] of $pin has [llength $driver] drivers"
+    }
+    lassign [pin_location $driver] dx dy
+    lassign [pin_location $sta_pin] lx ly
+    lassign [outside_blockages [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] x y
+    puts [format "eco: %s ahead of %s (slew slack %s ps), at (%.1f, %.1f) between (%.1f, %.1f) and (%.1f, %.1f)" \
+      $cell $pin $slack $x $y $dx $dy $lx $ly]
+    insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] -buffer_name slew_eco -net_name slew_eco_net
+    incr inserted
+  }
+  return $inserted
+}
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {$::env(ECO_REPAIR)} {
   write_db $build/5_3_eco_before.odb
@@ -138,6 +220,8 @@ if {$::env(ECO_REPAIR)} {
   # keeps the read SPEF on every net. Rerouting moved slews by up to 1%, so
   # it repairs with a margin.
   repair_design -slew_margin 5
+  estimate_changed_nets
+  puts "eco: [buffer_slew_violators 5_3_eco_design $::env(ECO_SLEW_BUFFER)] buffers ahead of pins over max slew"
   estimate_changed_nets
   # On a routed block repair_timing switches to routed parasitics and builds
   # its buffer trees from the global routes. Those come from the guides that

@@ -120,10 +120,15 @@ ECO_REPAIR = 1
 ECO_PORT_SKEW = 1
 # The ECO's detailed route on run 8 went from 4,453 markers to 20 in 12
 # iterations, then stood at 6 or 7 from its 17th to its 33rd and at 4 from
-# its 34th to its 44th, up to 24 minutes each. It stops at 20 iterations
-# here; the nets at what markers remain are then routed again
-# (ECO_RIP_ROUNDS).
-ECO_DRT_END_ITERATION = 20
+# its 34th to its 44th, up to 24 minutes each. On run 12 it went from 2,840
+# to 10 in 9 iterations (25 minutes), then stood at 10 to its 20th, 9 to 108
+# seconds each, all 10 at the north-east corner of u_slice2. The two rounds
+# that routed the nets at the markers again then made them 20 and 28. The
+# route now runs to its 40th iteration, where the top's own detailed route
+# on run 12 had gone from 38 markers (20th) to 4 (39th), and no round
+# follows.
+ECO_DRT_END_ITERATION = 40
+ECO_RIP_ROUNDS = 0
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
