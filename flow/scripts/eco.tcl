@@ -139,14 +139,16 @@ proc outside_blockages {x y} {
 proc pin_location {pin} {
   global block
   set dbu [$block getDbUnitsPerMicron]
-  set name [get_full_name $pin]
-  set iterm [$block findITerm $name]
-  if {$iterm ne "NULL"} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne ""} {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+  } else {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL"} {
+      error "eco: port [get_full_name $pin] is not in the database"
+    }
+    set box [$bterm getBBox]
   }
-  set bterm [$block findBTerm $name]
-  set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
@@ -181,6 +183,45 @@ proc buffer_slew_violators {stage cell} {
     incr inserted
   }
   return $inserted
+}
+
+
+# Clock pins of the top's registers that capture from a partition output
+# within a hold slack of $below ps at the fast corner.
+proc crossing_hold_clock_pins {below} {
+  global block
+  set clock_pins {}
+  set others 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    foreach path [find_timing_paths -path_delay min -corner fast -from [get_pins $outputs] -slack_max $below \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set cell [get_cells -of_objects [$path pin]]
+      set clock_pin {}
+      if {$cell ne "" && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin is_register_clock]} {
+            set clock_pin $pin
+          }
+        }
+      }
+      if {$clock_pin eq ""} {
+        incr others
+        continue
+      }
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  puts "eco: [dict size $clock_pins] registers capture from partition outputs within $below ps of hold at FF, $others other endpoints left as they are"
+  return [dict values $clock_pins]
 }
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -234,6 +275,23 @@ if {$::env(ECO_REPAIR)} {
   estimate_changed_nets
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  # Hold across partition edges. The partitions' timing views read hold on
+  # their outputs better than flat timing of both levels' final netlists
+  # does: on run 12 the top register fill_word[1] had +5.9 ps at FF from
+  # the cache's view and -5.8 ps flat. The registers that capture from a
+  # partition output within ECO_HOLD_MARGIN + ECO_CROSSING_HOLD_PS at FF
+  # get ECO_CROSSING_HOLD_PS more hold uncertainty on their clock pins for
+  # the repairs below, which is taken off again after them.
+  set crossing_pins {}
+  if {$::env(ECO_CROSSING_HOLD_PS) > 0} {
+    if {![regexp -line {^set_clock_uncertainty -hold (\S+) } [exec cat $::env(SDC)] line hold_uncertainty]} {
+      error "eco: no hold uncertainty in $::env(SDC)"
+    }
+    set crossing_pins [crossing_hold_clock_pins [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_CROSSING_HOLD_PS)}]]
+    if {[llength $crossing_pins]} {
+      set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_CROSSING_HOLD_PS)}] $crossing_pins
+    }
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
   estimate_changed_nets
 
@@ -246,6 +304,9 @@ if {$::env(ECO_REPAIR)} {
   foreach {pin slack} $endpoints {
     puts [format "eco: %s ahead of %s, hold slack %.4f ns" $delay_cell [get_full_name $pin] $slack]
     insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name hold_eco -net_name hold_eco_net
+  }
+  if {[llength $crossing_pins]} {
+    unset_clock_uncertainty -hold $crossing_pins
   }
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]

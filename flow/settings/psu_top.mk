@@ -129,6 +129,14 @@ ECO_PORT_SKEW = 1
 # follows.
 ECO_DRT_END_ITERATION = 40
 ECO_RIP_ROUNDS = 0
+# Flat timing of run 12's final netlists (runs/flat_timing_run12.txt) read
+# hold at FF up to 11.7 ps worse than the partitions' views on paths from
+# their outputs into the top's registers (the cache's fill_word to
+# fill_word[1]: +5.9 ps by the view, -5.8 ps flat), so those registers are
+# repaired with 8 ps more hold uncertainty (flow/scripts/eco.tcl), which
+# with the ECO's 5 ps hold margin asks 13 ps of the view. On run 12's ECO
+# database 289 registers were within 17 ps at FF.
+ECO_CROSSING_HOLD_PS = 8
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
