@@ -134,12 +134,14 @@ Setting                     Value                         Use
 ``ECO_REPAIR``              0 (every level sets 1)        repair on the routed database
 ``ECO_SETUP_MARGIN``        40 ps                         setup margin of that repair
 ``ECO_HOLD_MARGIN``         5 ps                          hold margin of that repair
+``ECO_CROSSING_HOLD_PS``    0 (top 8)                     more hold for registers fed by partition outputs
+``ECO_SLEW_BUFFER``         BUFx8_ASAP7_75t_R             buffer ahead of pins left over max slew
 ``ECO_PORT_SKEW``           0 (top 1)                     pads at early port registers' clock pins
 ``PORT_SKEW_MARGIN_PS``     10                            margin inside the port window
 ``ECO_BRANCH_SKEW``         0 (top 1)                     pads early partition clock branches, unpads late ones
 ``ECO_BRANCH_PADS_MAX``     3                             at most this many pads added to or taken from a branch
-``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 20)    iterations of the ECO's detailed route
-``ECO_RIP_ROUNDS``          2                             rounds that route the nets at markers again
+``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 40)    iterations of the ECO's detailed route
+``ECO_RIP_ROUNDS``          2 (top 0)                     rounds that route the nets at markers again
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
 
@@ -199,8 +201,8 @@ the mean when it is read (``at_mean_arrival``), and read at the start of the sta
 was annotated, it took on run 12 a register that the extraction put at 0.521 ns against the final
 stage's 0.550 ns, so that the repairs saw input paths 29 ps better than the final report did
 (``attr_ret_valid`` to the attribute clock gate: -1.4 ps against -30.4 ps). With the SDC read after
-the extraction, the stage's first summary on run 12's ECO database gave the final report's -0.030 ns
-(a scratch session stopped after that summary); no whole ECO has run with it yet. ``repair_design`` runs with a 5% slew margin,
+the extraction (run 13), the stage's setup repair saw that path and the final report and sign-off
+gave +0.009 ns. ``repair_design`` runs with a 5% slew margin,
 setup repair with ``ECO_SETUP_MARGIN`` (40 ps) and hold repair with ``scan_en`` released. Setup repair
 resizes, swaps pins and clones but does not buffer, because on a routed block the resizer builds its
 buffer trees from the router's saved guides, which miss pins (RSZ-0074). From run 12 it
@@ -212,6 +214,29 @@ gets a placement estimate in place of its extraction, since the resizer updates 
 Unchanged and threshold-swapped cells are locked during legalisation, the wires of changed nets are
 removed, and an incremental global route and a detailed route connect them again. A hold endpoint that repair leaves
 gets a delay cell of its own.
+
+``repair_design`` sizes drivers from the timer, which has the extraction, but buffers a long net by
+its own estimate, which follows a Steiner tree and not the route round a partition. On run 12 it left
+the scan enable net from ``wire22926`` at 0.462 ns of slew at ``scan_en_tree1_14/A``: the net ran 264
+um round the east side of the cache to a load 112 um north of its driver. From run 13 each input pin
+still over its limit after the design repair gets a buffer (``ECO_SLEW_BUFFER``) halfway between its
+driver and itself, moved 1 um outside any partition's placement blockage that the halfway point falls
+in; the count of pins read from the report must equal the timer's count of violations, or the stage
+stops. On run 13 this placed three buffers (one west of the cache at 217.8, 208.3 um), and no pin of
+those nets was over its limit afterwards. The design repair still runs before the route: on run 13 the
+setup repair upsized one load of ``net19016`` and the route laid that net 4.9 um longer, which put
+three of its pins up to 0.341 ns at SS after the route; a design repair after the ECO's own route and
+extraction has not been written.
+
+The partitions' timing views read hold on their outputs better than flat timing of both levels' final
+netlists: on run 12 the top register ``fill_word[1]`` had +5.9 ps at FF from the cache's view and
+-5.8 ps flat, 11.7 ps apart. With ``ECO_CROSSING_HOLD_PS`` (the top sets 8), the registers of the top
+that capture from a partition output within ``ECO_HOLD_MARGIN`` plus that figure at FF get that much
+more hold uncertainty on their clock pins (the SDC's hold uncertainty plus 8 ps, set on the pins, which
+OpenSTA takes in place of the clock's: a scratch session on run 12 moved ``fill_word[1]`` from +5.93 to
+-6.07 ps with 20 ps there) for the hold repairs, and it is taken off again after them; with the 5 ps
+margin the repair asks 13 ps of the view. On run 13 that was 37 registers, and flat timing of its
+final netlists gave +1.1 ps of hold at FF.
 
 The clock tree's non-default rules (double spacing on the root nets) are taken off every net before
 that detailed route. Read back from the routed database, the clock wires were otherwise checked at the
@@ -237,13 +262,14 @@ the route stood at 4 markers from its 35th to its 44th iteration (M2 and M3 shor
 layers where that net's wire entered the obstruction; the report of those markers was not written,
 since the run was stopped), and each late iteration took up to 24 minutes.
 
-The detailed route stops after ``ECO_DRT_END_ITERATION`` iterations (the top sets 20). If markers
+The detailed route stops after ``ECO_DRT_END_ITERATION`` iterations (the top sets 40). If markers
 remain, the wires of the signal nets that the marker report names are removed and those nets are
 routed again from their guides, up to ``ECO_RIP_ROUNDS`` times; the report before each round is kept
 as ``5_3_eco_drc_before_roundN.rpt``. Supply nets, cells and obstructions named at a marker are left
 as they are. The report's net names were read back against a slice database (names with escaped
-brackets found, supply nets left out), and an unknown net name stops the stage. These rounds have not
-yet run on a design that needed them.
+brackets found, supply nets left out), and an unknown net name stops the stage. On the top's run 12
+the two rounds took its markers from 10 to 20 and then 28, so the top now runs none and lets the route
+go to its 40th iteration (run 13: 4 markers from the 35th).
 
 At the top (``ECO_PORT_SKEW`` = 1), ``flow/scripts/port_skew.tcl`` runs first. Port budgets count
 from the mean clock arrival of all registers, and the specification keeps the registers on port paths
@@ -597,40 +623,33 @@ floorplan stage.
 Open items
 ----------
 
-- The top's last judged layout is run 12 (placement to global route 7aa7eee, detailed route
-  512aa40 ending after 20 iterations at 38 markers, ECO and finish 5227fcd; ``runs.rst``). Its
-  sign-off run is in ``psu_top_signoff_run12.txt``: hold, port skew, the partition abstracts and
-  the clock checks now pass; setup misses by 0.031 ns at one endpoint (``attr_ret_valid`` to the
-  attribute clock gate), two scan enable buffer inputs are over the slew limit, and the ECO's route
-  left 28 markers (sign-off: 8 rule markers, 2 shorts, and 1 short in its LVS trace) at the
-  north-east corner of ``u_slice2``.
-- The ECO stage read its SDC before any wire was annotated, so its port delays counted from
-  another register than the final report's and sign-off's, and its repair saw ``attr_ret_valid``'s
-  path at -1.4 ps where the final report has -30.4 ps. ``eco.tcl`` reads the SDC after the first
-  extraction since 8732e39; that was tried in a scratch session up to the stage's first summary, not
-  in a whole ECO.
-- The route markers of run 12 all lie within 1.1 um of the north-east corner of ``u_slice2``,
-  where the slice abstract's obstruction ends flush with its north edge and 1.08 um inside its east
-  edge, so that top wires run in that strip, and where the west merge's dense block stands above
-  the slice. The ECO's detailed route stood at 10 markers from its 10th to its 20th iteration, and
-  the rip rounds, which route only the nets named at the markers again, ended at 20 and 28. A
-  trial that removed the wires of every net whose guides crossed a 2 um window round each of the 38
-  markers of the main route (2,251 nets) had not finished its first iteration after 40 minutes at 3
-  threads and was stopped. Not yet repaired: candidates are a routing obstruction over the corner
-  or cells moved off it.
-- The scan enable net ``net22918`` (about 250 um from the repair buffer ``wire22926`` to
-  ``scan_en_tree1_14`` and ``scan_en_tree1_15``) reaches 0.462 ns of slew at SS. The ECO's
-  ``repair_design`` runs with ``scan_en`` held at 0. In a scratch session with ``scan_en`` released it
-  reported one buffer inserted on two nets, but the timer on the read SPEF still gave 0.462 ns at
-  the same pin, so that change was not kept; the cause was not found.
-- Flat timing of run 12's final netlists (``flat_timing_run12.txt``) puts every partition within
-  its planned skew at both corners (slices +30.6 to +37.2 ps after the top's mean at SS against
-  +40, the cache -3.7 ps against 0), meets setup on the ``out_ready`` paths (+19.9 ps), and misses
-  setup on ``attr_ret_valid`` by 52.0 ps and hold at FF by up to 5.8 ps on 21 paths from cache
-  outputs into top registers, which sign-off, timing the cache by its view, passes. The branch
-  skew step took two pads off the cache's branch; the view-based hold repair does not see these
-  paths. The slices' scan ports stay over their outside budget in func mode (up to 779.1 ps
-  against 705.6 ps, +103.9 ps of slack).
+- The top's last judged layout is run 13 (run 12's placement to global route at 7aa7eee and
+  detailed route at 512aa40, ECO and finish d15700a; ``runs.rst``). Its sign-off run
+  (``psu_top_signoff_run13.txt``) ends SIGNOFF OPEN: setup (+0.00854 ns), hold (+0.00396 ns) and
+  the clock checks pass; three pins of ``net19016`` are over the slew limit at SS, and 4 route
+  markers and one M2 short remain at the north-east corner of ``u_slice2``.
+- The 4 markers of run 13 (run 12's ECO left 28 there) lie within 1.6 um of the north-east
+  corner of ``u_slice2``, where the slice abstract's obstruction ends flush with its north edge and 1.08 um inside its east edge, so that top wires run in that
+  strip, and where the west merge's dense block stands above the slice: an M2 short between two
+  repeater nets that run along the channel north of the slice (``net20624`` and ``net20627``, each
+  about 110 um), the spacing of ``net20624`` to the obstruction on M2, and the spacing and
+  end-of-line of ``net22777`` (a repeater net that comes up the strip east of the obstruction) to it
+  on M6. The ECO's route stood at 4 or 5 from its 16th to its 40th iteration. A trial
+  on run 12 that removed the wires of every net whose guides crossed a 2 um window round each of
+  the 38 markers of the main route (2,251 nets) had not finished its first iteration after 40
+  minutes at 3 threads and was stopped. Not yet repaired: candidates are a global route region
+  adjustment or a routing obstruction over the corner, cells or repeaters kept off it, or slice pins
+  moved away from the corner, each needing the top placed or routed again.
+- ``net19016`` (93.6 um from the SDFHx1 register ``u_final_merge.out_data_inverted[37]`` to the
+  output buffer ``output19016``) is at 0.341 ns of slew at SS on run 13. It was under the limit on
+  run 12's routed database (88.7 um); the ECO's setup repair upsized its other load and its route
+  laid it longer, after the design repair. A second design repair after the ECO's route and
+  extraction, followed by a short route of what it changes, has not been written.
+- Flat timing of run 13's final netlists (``flat_timing_run13.txt``) puts every partition within
+  its planned skew at both corners (slices +30.5 to +37.2 ps after the top's mean at SS against +40,
+  the cache -3.7 ps against 0) and meets setup (+8.5 ps) and hold (+1.1 ps at FF) in both modes.
+  The slices' scan ports stay over their outside budget in func mode (up to 782.0 ps against 705.6
+  ps, +102.2 ps of slack); their budgets, which sum to the period, were not set again.
 - In the global route stage's timing repair, runs 10 and 11 stopped with GRT-0229 (an edge usage of
   65535, a count of the incremental global route that went below zero); routing the design repairs
   first (``GRT_SPLIT_INCREMENTAL``) did not avoid it. Run 12, with a tree that needed far fewer
@@ -650,9 +669,9 @@ Open items
   its partitions' branches came 20.5 to 49.7 ps late by the ECO's measure, which took nine pads
   out; the ECO stage pads early port registers, pads early partition branches and unpads late
   ones, but does not rebalance the tree.
-- The ECO stage's rip rounds ran for the first time on run 12 and made the markers more (10, then
-  20, then 28); the removal of wires that enter a new partition obstruction has still not run on a
-  design that needed it.
+- The ECO stage's rip rounds ran on run 12 and made the markers more (10, then 20, then 28); the
+  top runs none since d15700a. The removal of wires that enter a new partition obstruction has still
+  not run on a design that needed it.
 - Since 7aa7eee the partitions' stamps no longer match from their outline stage on
   (``flow/py/scan.py``, ``flow/scripts/global_place.tcl`` and ``flow/scripts/route.tcl`` changed, and
   the stages' settings gained ``PLACE_GLOBAL_PAD``, ``SCAN_GROUP_BY_CLOCK``, ``CTS_REPEAT_UM`` and
@@ -669,8 +688,8 @@ Open items
   the signed-off GDS was put back, since the sign-off record names its hash, and the DEF that both
   are streamed from is the same.
 - The sign-off drop check gives each partition one node at its centre that carries the
-  partition's whole current, so the top's drop reads 2.64% (VDD) and 2.80% (VSS) there, against
-  1.31% and 1.90% at the top's own cells in the same run (``make ir-top-cells``); the partitions'
+  partition's whole current, so the top's drop reads 2.64% (VDD) and 2.81% (VSS) there, against
+  1.31% and 1.92% at the top's own cells in the same run (``make ir-top-cells``, run 13); the partitions'
   own drops are 0.53% (slice) and 0.45% (cache). No analysis with the partitions' current spread
   over their supply pins has been run.
 - The cache was not rebuilt with this pass's flow: its stage stamps no longer match (synthesis

@@ -119,15 +119,17 @@ stage without the port pads, in a folder of its own, stood at 4 markers over its
 iterations and was stopped to free the machine. The markers were not read, so the top has no repaired
 database: its final database, GDS and sign-off run stay those of run 8.
 
-Own checks of the top's run 12
+Own checks of the top's run 13
 ------------------------------
 
-These records were made on the final database of run 12 (ECO and finish at 5227fcd; run 8's
-figures are in the history of these files). The layout checks pass (SLVT 0.20%, utilization 69.5%,
-channels at most 11.93 um, spine 41.04 um, outline ratio 2.035, 1,219 pins in order;
-``psu_top_layout_checks.txt``, pin table ``pins/psu_top.tsv``), and the four-state reset check of
-the final netlist with both partitions' final netlists passes (four control outputs known after a
-reset of three edges; ``gate/psu_top_xcheck.txt``). The scan shift simulation shifts all 48 chains
-of the top's netlist with both partitions' final netlists (48,257 flops, the longest chain 1,262;
-``gate/psu_top_scan_shift.txt``), and the hit latency measured in simulation of the same netlists
-is 35 cycles against the limit of 48 (``gate/psu_top_latency.txt``).
+These records were made on the final database of run 13 (run 12's detailed route, ECO and finish at
+d15700a; run 12's and run 8's figures are in the history of these files). The layout checks pass
+(SLVT 0.20%, utilization 69.5%, channels at most 11.93 um, spine 41.04 um, outline ratio 2.035, 1,219
+pins in order; ``psu_top_layout_checks.txt``, pin table ``pins/psu_top.tsv``, unchanged), and the
+four-state reset check of the final netlist with both partitions' final netlists passes (four control
+outputs known after a reset of three edges; ``gate/psu_top_xcheck.txt``). The scan shift simulation
+shifts all 48 chains of the top's netlist with both partitions' final netlists (48,257 flops, the
+longest chain 1,262; ``gate/psu_top_scan_shift.txt``), and the hit latency measured in simulation of
+the same netlists is 35 cycles against the limit of 48 (``gate/psu_top_latency.txt``). The drop at
+the top's own cells in the sign-off run's analysis (``make ir-top-cells``) is 1.31% on VDD and 1.92%
+on VSS against 2%.

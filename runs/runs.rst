@@ -59,6 +59,10 @@ top ECO (run 12)               psu_top   eco        -0.001   -0.001   +0.004   n
 top final (run 12)             psu_top   finish     -0.030   -0.030   +0.004   n/a        28     6,481      5227fcd
 top flat timing (run 12)       psu_top   flat       -0.052   -0.052   -0.0058  n/a        n/a    6,481      5227fcd
 top sign-off run (run 12)      psu_top   signoff    -0.0310  -0.031   +0.00374 n/a        0      6,481      5227fcd
+top ECO (run 13)               psu_top   eco        +0.009   0.000    +0.004   n/a        4      6,485      d15700a
+top final (run 13)             psu_top   finish     +0.009   0.000    +0.004   n/a        4      6,485      d15700a
+top flat timing (run 13)       psu_top   flat       +0.0085  0.000    +0.0011  n/a        n/a    6,485      d15700a
+top sign-off run (run 13)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,485      d15700a
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -222,3 +226,39 @@ slice's level now pass, so their run 8 rows went; what fails is setup (-0.0310 n
 the slew of two scan enable buffer inputs, the routing markers and one short at the corner of
 ``u_slice2``, and the drop at the partitions' centre nodes (the ``tool:`` rows), each now in a
 pending row. The DRC column of that row gives the deck's count.
+
+Run 13 is run 12's detailed route (512aa40) with the ECO and finish stages of d15700a. That ECO
+reads its SDC after the first extraction (8732e39), puts a buffer halfway ahead of each input pin
+that its design repair leaves over the slew limit, repairs the top's registers that capture from a
+partition output within 13 ps of hold at FF with 8 ps more hold uncertainty, and routes to the 40th
+iteration without rip rounds. A first attempt (832e465) stopped at its second slew buffer, on
+``spine_west_data[335]$_DFF_P_/D``, whose escaped name the database did not find; d15700a maps pins
+to instances through the timer. On the extraction before its repairs the stage found setup -0.045
+ns at SS, as run 12's did, and hold +0.005 ns at SS and -0.004 ns at FF (run 12's ECO, with the SDC
+read before the extraction: -0.018 and -0.015 ns). It took the same nine branch pads out, resized 5
+cells and added 11 buffers in
+its design repair and 3 slew buffers (``scan_en_tree1_14/A`` at 0.462 ns, ``scan_en_tree1_15/A`` and
+``spine_west_data[335]``), resized 115 cells in setup repair (109 threshold swaps), gave 37 registers
+the crossing hold uncertainty and added 98 hold buffers; 104 cells were added and 179 nets routed
+again. The route went 3,047, 398, 234, 85, 61, 58, 52, 52, 19, 17, 16, 16, 7 markers over its first
+13 iterations, 5 from its 16th and 4 from its 35th to its 40th, in 66 minutes at 12 threads; the
+4 lie within 1.6 um of the north-east corner of ``u_slice2`` (net20624 and net20627, two repeater
+nets along the channel north of the slice, and net22777, a repeater net that runs up the 1.08 um
+strip east of the slice's obstruction). Final stage: setup +0.009 ns at SS, hold +0.004 ns at FF,
+29,871 cells, 6,485 um2. Three pins of one net are now over the slew limit at SS: net19016, from the
+SDFHx1 register ``u_final_merge.out_data_inverted[37]`` to the output buffer ``output19016`` 87 um
+east, which the setup repair had given a stronger second load (``out_data_inverted[20]``, SDFHx1 to
+SDFHx2) and the route 4.9 um more wire, after the design repair had run.
+
+Flat timing of run 13's final netlists (``flat_timing_run13.txt``) meets setup (+8.5 ps at SS, on
+``spine_west_data[335]``; ``attr_ret_valid`` no longer among the five worst) and hold (+1.1 ps at FF,
+slice ``beat_data`` into the west merge; the cache outputs no longer miss) in both modes, with every
+partition within its planned skew (slices +30.5 to +37.2 ps at SS against +40, the cache -3.7 ps
+against 0). It still fails on the 42 slice scan ports whose func-mode outside part is over its budget
+(782.0 ps against 705.6 ps, +102.2 ps of slack). The sign-off run on run 13
+(``psu_top_signoff_run13.txt``, ``-j 12``, 60 minutes, with run 12's pending rows less the setup row)
+ends SIGNOFF OPEN: 25 checks pass, slack (setup +0.00854 ns, hold +0.00396 ns) and the clock checks
+among them, and every failing item has a pending row: the slew of net19016's three pins, the 4
+routing markers and the M2 short at the corner of ``u_slice2`` (also the short of the LVS trace),
+and the drop at the partitions' centre nodes (``tool:`` rows). ``psu_top_run13_final.png`` is drawn
+from run 13's final database by the commands of ``make picture``, run by hand.

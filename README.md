@@ -20,40 +20,39 @@ ends SIGNOFF PASS with 27 checks passed (726c0c5), and so does the slice's run 1
 +0.0258 ns at SS, hold +0.00083 ns at FF; 8a4ed86), after the ECO stage's repairs were made to route
 (9d25ed4).
 
-The top's run 12 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO and finish at
-5227fcd) is routed, repaired on its extraction and finished, and its full sign-off run ends SIGNOFF
-FAIL with 21 checks passed (`runs/psu_top_signoff_run12.txt`). Hold (+0.00374 ns at FF), the port
-skew, the partition abstracts, the slice's level and the drc deck pass. Open: setup -0.0310 ns at one
-endpoint (`attr_ret_valid` to the attribute clock gate: the ECO read its SDC before its extraction and
-so timed the port delays from another register, corrected in 8732e39 but not yet rerun), two scan
-enable buffer inputs over the slew limit, 8 routing markers and 2 shorts (1 short in the LVS trace)
-all at the north-east corner of `u_slice2`, where the ECO's route and its rip rounds left 28 markers,
-and the drop at the partitions' centre nodes (`tool:` rows, 2.64% and 2.81%). Each has a row in
-`signoff/pending`; the run itself was made with run 8's rows, three of which (hold, port skew,
-abstracts) and the slice's level row it asked to remove. Runs 9 to 11 were stopped; run 12 scan-stitches
-in runs of one clock net, clocks the slices 40 ps after the top's registers, repeats the long clock
-nets through the channels and gives the clock nets over 100 um the tree's non-default rule, and its
-ECO took nine branch pads out of late partition branches and swapped 109 cells' thresholds
-(`runs/runs.rst`). Flat timing of the final netlists (`runs/flat_timing_run12.txt`) puts every
-partition within its planned skew and misses setup by 52.0 ps on the same input path and hold at FF
-by up to 5.8 ps on 21 cache outputs into top registers. The layout checks, the scan shift simulation
-(48 chains), the netlist four-state check and the hit latency (35 cycles) pass on run 12's final
-netlists.
+The top's run 13 (run 12's placement to global route at 7aa7eee and detailed route at 512aa40, with
+the ECO and finish stages of d15700a) is routed, repaired on its extraction and finished, and its full
+sign-off run ends SIGNOFF OPEN with 25 checks passed (`runs/psu_top_signoff_run13.txt`): setup
+(+0.00854 ns at SS), hold (+0.00396 ns at FF), the clock checks, port skew, the partition abstracts,
+the levels and the drc deck pass. Open, each with a row in `signoff/pending`: three pins of one net
+(`net19016`, 93.6 um from an SDFHx1 register to an output buffer) over the slew limit at SS (0.341 ns
+against 0.32 ns), which the ECO's setup repair and route made after its design repair had run; 4
+routing markers and one M2 short (also the short of the LVS trace) at the north-east corner of
+`u_slice2`, where the ECO's route stood at 4 from its 35th to its 40th iteration; and the drop at the
+partitions' centre nodes (`tool:` rows, 2.64% and 2.81%). The ECO of run 13 read its SDC after its
+first extraction, buffered the scan enable net that run 12 left at 0.462 ns, and repaired the top's
+registers that capture from partition outputs with 8 ps more hold uncertainty, since flat timing of
+run 12 read those paths up to 11.7 ps worse than the partitions' views (`runs/runs.rst`). Flat timing
+of run 13's final netlists (`runs/flat_timing_run13.txt`) meets setup (+8.5 ps at SS) and hold (+1.1
+ps at FF) in both modes with every partition within its planned skew; it fails only on the slices'
+scan ports, whose func-mode outside part (782.0 ps) is over its budget of 705.6 ps with +102.2 ps of
+slack. The layout checks, the scan shift simulation (48 chains), the netlist four-state check and
+the hit latency (35 cycles) pass on run 13's final netlists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top run 12 -0.0310 ns setup (one endpoint), +0.00374 ns hold (Liberty views of the partitions); flat -0.052 ns setup, -0.0058 ns hold at FF (run 12 final) | sign-off runs (726c0c5 cache, 8a4ed86 slice, 5227fcd top run 12, recorded in this commit), `make flat-timing` on run 12 (`runs/flat_timing_run12.txt`) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | cache +0.019 ns setup, +0.004 ns hold; slice +0.0258 ns setup, +0.00083 ns hold; top run 13 +0.00854 ns setup, +0.00396 ns hold (Liberty views of the partitions); flat +0.0085 ns setup, +0.0011 ns hold at FF (run 13 final) | sign-off runs (726c0c5 cache, 8a4ed86 slice, d15700a top run 13, recorded in this commit), `make flat-timing` on run 13 (`runs/flat_timing_run13.txt`) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles (RTL) | testbench `workload` |
-| Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 12, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; run 12 final at 5227fcd) |
+| Hit latency | at most 48 cycles | 35 cycles (RTL, placed netlists, and the final netlists of top run 13, slice run 11 and the cache) | testbench `workload`, `make latency-netlist` (0c8188c placed; run 13 final at d15700a) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (cfbd2d4) |
-| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice, 0.20% top (final databases; top run 12) | layout checks |
+| SLVT share | at most 25% at every level | 0.24% cache, 0.25% slice, 0.20% top (final databases; top run 13) | layout checks |
 | Starting utilization | 54% slice, 52% cache | 53.9%, 51.9%; final 59.9% and 57.1% | floorplan, layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
-| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 29,833 top routed (run 12) | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.81% (VSS) at the partitions' centre nodes (run 12), 1.31% and 1.90% at its own cells (run 8) | sign-off runs, `make ir-top-cells` (run 8; not run on run 12) |
+| Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 29,871 top routed (run 13) | specification, Size |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.81% (VSS) at the partitions' centre nodes, 1.31% and 1.92% at its own cells (run 13) | sign-off runs, `make ir-top-cells` (run 13) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
-| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top FAIL (run 12 at 5227fcd: setup, two slew pins, routing markers and a short at one corner, ir `tool:` rows; and run 8's stale pending rows) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top OPEN (run 13 at d15700a: three slew pins of one net, 4 routing markers and a short at one corner, ir `tool:` rows, each a pending row) | `signoff run` |
 
 Where the sign-off command does not measure a target, the project's own checks stand beside it:
 `make checks` (SLVT share, utilization, channels, outline, pin order), `make scan-sim` (every chain
@@ -72,7 +71,8 @@ changes to the flow only: synthesis now keeps every register under its RTL name 
 top's clock tree balances its groups of registers (1647d87), and the ECO stage routes its repairs
 without the clock tree's non-default rules, takes in changed partition abstracts and pads early port
 registers (9d25ed4), and its repairs swap thresholds and take branch pads out of late partition
-branches (5227fcd, 512aa40). Later RTL changes need a reason from a
+branches (5227fcd, 512aa40), and it buffers long nets left over the slew limit and gives registers
+fed by partition outputs more hold margin (d15700a). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The starting utilizations (54% for the slice, 52% for the cache) give these outlines, which can join
@@ -89,11 +89,11 @@ the limits:
 The routed slice partition, from run 11 (commit 9d25ed4): the three plane SRAMs along the north edge,
 with their pin edges facing the two channels between them.
 
-![Routed top level](runs/psu_top_run12_final.png)
+![Routed top level](runs/psu_top_run13_final.png)
 
-The routed top level, run 12 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO
-and finish at 5227fcd): the partitions as blocks and the top's cells in the spine between the slice
-rows, the west and east regions and the attribute strip above the cache. Its 28 route markers lie at
+The routed top level, run 13 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO
+and finish at d15700a): the partitions as blocks and the top's cells in the spine between the slice
+rows, the west and east regions and the attribute strip above the cache. Its 4 route markers lie at
 the north-east corner of `u_slice2`, where the west merge's dense block meets the slice.
 
 ![Routed cache partition](runs/psu_cache_routed.png)
