@@ -649,7 +649,18 @@ Open items
   its planned skew at both corners (slices +30.5 to +37.2 ps after the top's mean at SS against +40,
   the cache -3.7 ps against 0) and meets setup (+8.5 ps) and hold (+1.1 ps at FF) in both modes.
   The slices' scan ports stay over their outside budget in func mode (up to 782.0 ps against 705.6
-  ps, +102.2 ps of slack); their budgets, which sum to the period, were not set again.
+  ps, +102.2 ps of slack); their budgets, which sum to the period, were not set again. Their chains
+  join the top's scan ports without a register of the top between: on run 13 ``u_slice0/scan_in[7]``
+  is driven from the port ``scan_in[7]`` on the south edge, whose SDC gives the outside 470 ps,
+  through an input buffer and three ``BUFx16f`` repeaters (``wire22786`` to ``wire22784``, 274 ps at
+  SS by the top's own timing), and the repeater net ``net22777`` of that path is one of the nets at
+  the markers of ``u_slice2``'s corner. A register of the top between each top scan port and its
+  partition chain, near the partition, would split these crossings; it has not been tried.
+- A scratch global route of run 12's clock tree database with a region adjustment of 0.6 on M2 to
+  M6 in 8 um squares round the four inner slice corners (``set_global_routing_region_adjustment``)
+  halved the nets with guides in a 3.5 um square at ``u_slice2``'s corner (220 to 110) but needed
+  over 40 extra iterations and left setup at -825 ps on its estimates, against -65 ps without it
+  (the same database and settings). It was not taken further.
 - In the global route stage's timing repair, runs 10 and 11 stopped with GRT-0229 (an edge usage of
   65535, a count of the incremental global route that went below zero); routing the design repairs
   first (``GRT_SPLIT_INCREMENTAL``) did not avoid it. Run 12, with a tree that needed far fewer
