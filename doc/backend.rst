@@ -142,6 +142,7 @@ Setting                     Value                         Use
 ``ECO_BRANCH_PADS_MAX``     3                             at most this many pads added to or taken from a branch
 ``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 40)    iterations of the ECO's detailed route
 ``ECO_RIP_ROUNDS``          2 (top 0)                     rounds that route the nets at markers again
+``ECO_DESIGN_PASSES``       0 (top 1)                     design repairs on the ECO's own extraction
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
 

@@ -224,15 +224,9 @@ proc crossing_hold_clock_pins {below} {
   return [dict values $clock_pins]
 }
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-if {$::env(ECO_REPAIR)} {
-  write_db $build/5_3_eco_before.odb
-  read_extraction $build/5_3_eco_before.odb $build/5_3_eco_before.spef
-  file delete $build/5_3_eco_before.odb $build/5_3_eco_before.spef
-  puts "eco: [slew_violations 5_3_eco_before] pins over max slew before the repairs"
-  stage_summary 5_3_eco_before
-
-  # cells and connections before the repairs
+# cells and connections before a round of repairs
+proc snapshot {} {
+  global block before status connections
   set before {}
   set status {}
   foreach inst [$block getInsts] {
@@ -243,6 +237,135 @@ if {$::env(ECO_REPAIR)} {
   foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
   }
+}
+
+proc legalise_changes {} {
+  global block before status
+  # only new and resized cells move (a threshold swap keeps its place)
+  set locked {}
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [lindex [dict get $before $name] 0]
+    if {[footprint $old] eq [footprint $master]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      if {$old ne $master} {
+        incr swapped
+      }
+    }
+}
+puts "eco: $swapped cells swapped to another threshold"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [dict get $status [$inst getName]]
+}
+check_placement -verbose
+}
+
+proc remove_changed_wires {} {
+  global block before connections
+  # wires of every net whose pins changed or moved go
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set place [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+      if {![dict exists $before [$inst getName]]} {
+        dict set touched $name $net
+        break
+      }
+      set old [dict get $before [$inst getName]]
+      if {[list [footprint [lindex $old 0]] {*}[lrange $old 1 end]] ne $place} {
+        dict set touched $name $net
+        break
+      }
+    }
+}
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $added cells added, [dict size $touched] nets to route again"
+}
+
+# detailed route of the changed nets
+# The router can stop on a pin of an untouched net that has lost its
+# access point beside a moved cell (DRT-1231). That net's wire is removed
+# and the route is run again.
+proc eco_route {} {
+  global build block
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+        -save_guide_updates -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wire of [$net getName] removed, pin $pin has no access point"
+      }
+    }
+  }
+  return [llength [regexp -all -inline -line {^\s*violation type} [exec cat $build/reports/5_3_eco_drc.rpt]]]
+}
+
+# signal nets named at the markers of a route's report
+proc marker_nets {report} {
+  global block
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map [list \\ {}] $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name of $report is not in the design"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+if {$::env(ECO_REPAIR)} {
+  write_db $build/5_3_eco_before.odb
+  read_extraction $build/5_3_eco_before.odb $build/5_3_eco_before.spef
+  file delete $build/5_3_eco_before.odb $build/5_3_eco_before.spef
+  puts "eco: [slew_violations 5_3_eco_before] pins over max slew before the repairs"
+  stage_summary 5_3_eco_before
+
+  snapshot
 
   # repairs
   remove_fillers
@@ -311,61 +434,8 @@ if {$::env(ECO_REPAIR)} {
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   set_case_analysis 0 [get_ports scan_en]
 
-  # only new and resized cells move (a threshold swap keeps its place)
-  set locked {}
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    set old [lindex [dict get $before $name] 0]
-    if {[footprint $old] eq [footprint $master]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      if {$old ne $master} {
-        incr swapped
-      }
-    }
-  }
-  puts "eco: $swapped cells swapped to another threshold"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus [dict get $status [$inst getName]]
-  }
-  check_placement -verbose
-
-  # wires of every net whose pins changed or moved go
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-      dict set touched $name $net
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set place [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
-      if {![dict exists $before [$inst getName]]} {
-        dict set touched $name $net
-        break
-      }
-      set old [dict get $before [$inst getName]]
-      if {[list [footprint [lindex $old 0]] {*}[lrange $old 1 end]] ne $place} {
-        dict set touched $name $net
-        break
-      }
-    }
-  }
-  dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-  puts "eco: $added cells added, [dict size $touched] nets to route again"
+  legalise_changes
+  remove_changed_wires
   global_route -end_incremental -allow_congestion
   global_connect
 
@@ -383,62 +453,6 @@ if {$::env(ECO_REPAIR)} {
     }
   }
   puts "eco: non-default rule taken off $ndr_nets nets"
-
-  # detailed route of the changed nets
-  # The router can stop on a pin of an untouched net that has lost its
-  # access point beside a moved cell (DRT-1231). That net's wire is removed
-  # and the route is run again.
-  proc eco_route {} {
-    global build block
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {
-        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-          -save_guide_updates -verbose 1
-      } message]
-      set output [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
-      if {$attempt == 3 || ![llength $pins]} {
-        error $message
-      }
-      foreach {line pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "eco: wire of [$net getName] removed, pin $pin has no access point"
-        }
-      }
-    }
-    return [llength [regexp -all -inline -line {^\s*violation type} [exec cat $build/reports/5_3_eco_drc.rpt]]]
-  }
-
-  # signal nets named at the markers of a route's report
-  proc marker_nets {report} {
-    global block
-    set nets {}
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
-      foreach source [split [string trim $sources] " "] {
-        if {![string match net:* $source]} {
-          continue
-        }
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map [list \\ {}] $name]]
-        }
-        if {$net eq "NULL"} {
-          error "eco: net $name of $report is not in the design"
-        }
-        if {![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    return $nets
-  }
 
   # Markers that the route leaves after ECO_DRT_END_ITERATION iterations
   # stood still over its last iterations on the top (4 markers from the
@@ -474,5 +488,40 @@ if {$::env(ECO_REPAIR)} {
 write_db $build/5_3_eco.odb
 
 read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
-puts "eco: [slew_violations 5_3_eco] pins over max slew"
+set slew_pins [slew_violations 5_3_eco]
+puts "eco: $slew_pins pins over max slew"
+
+# Design repair after the route. The design repair above runs before the
+# route, on estimates for the nets that the ECO changes: on run 13 the setup
+# repair then upsized a load of net19016 and the route laid that net 4.9 um
+# longer, which put three of its pins up to 0.341 ns at SS on the final
+# extraction. Up to ECO_DESIGN_PASSES times, while pins are over max slew
+# on the extraction, the design repair and the slew buffers run again on it,
+# and what they change is legalised, routed and extracted.
+for {set pass 1} {$pass <= $::env(ECO_DESIGN_PASSES) && $slew_pins > 0} {incr pass} {
+  if {[file exists $build/reports/5_3_eco_drc.rpt]} {
+    file copy -force $build/reports/5_3_eco_drc.rpt $build/reports/5_3_eco_drc_before_pass$pass.rpt
+  }
+  snapshot
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 5
+  estimate_changed_nets
+  puts "eco: design pass $pass, [buffer_slew_violators 5_3_eco_pass${pass}_design $::env(ECO_SLEW_BUFFER)] buffers ahead of pins over max slew"
+  estimate_changed_nets
+  legalise_changes
+  remove_changed_wires
+  global_route -end_incremental -allow_congestion
+  global_connect
+  puts "route: [eco_route] violations after design pass $pass"
+  check_antennas -report_file $build/reports/5_3_eco_antenna.rpt
+  puts "antenna: [ant::antenna_violation_count] nets after design pass $pass"
+  write_db $build/5_3_eco.odb
+  read_extraction $build/5_3_eco.odb $build/5_3_eco.spef
+  set slew_pins [slew_violations 5_3_eco]
+  puts "eco: $slew_pins pins over max slew after design pass $pass"
+}
 stage_summary 5_3_eco

@@ -137,6 +137,10 @@ ECO_RIP_ROUNDS = 0
 # with the ECO's 5 ps hold margin asks 13 ps of the view. On run 12's ECO
 # database 289 registers were within 17 ps at FF.
 ECO_CROSSING_HOLD_PS = 8
+# One design repair on the ECO's own extraction (flow/scripts/eco.tcl): on
+# run 13 its setup repair and route put net19016 over the slew limit after
+# its design repair had run.
+ECO_DESIGN_PASSES = 1
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
