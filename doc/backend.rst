@@ -226,8 +226,17 @@ in; the count of pins read from the report must equal the timer's count of viola
 stops. On run 13 this placed three buffers (one west of the cache at 217.8, 208.3 um), and no pin of
 those nets was over its limit afterwards. The design repair still runs before the route: on run 13 the
 setup repair upsized one load of ``net19016`` and the route laid that net 4.9 um longer, which put
-three of its pins up to 0.341 ns at SS after the route; a design repair after the ECO's own route and
-extraction has not been written.
+three of its pins up to 0.341 ns at SS after the route. From 37ba358, while pins are over max slew on
+the stage's own extraction, up to ``ECO_DESIGN_PASSES`` design passes (the top sets 1) run the design
+repair and the slew buffers again on that extraction, legalise what they change, remove the changed
+nets' wires, route them (incremental global route, then the same detailed route) and extract again;
+each pass keeps the route report before it as ``5_3_eco_drc_before_passN.rpt``. Run alone on run 13's
+ECO database in a scratch folder (``ECO_REPAIR`` = 0, 10 threads), the pass found one slew violation,
+resized one cell and inserted one buffer, routed 5 nets again, and ended with no pin over max slew,
+setup +0.009 ns at SS and hold +0.004 ns at FF as before, and 2 route markers in place of 4 (75, 13,
+then 4 to 2 over its 40 iterations, 37 minutes): the spacing of ``net20624`` to ``u_slice2`` on
+M2 and a short between ``net21756`` and ``net22777`` on M4, at the same corner. The whole stage with
+the pass has been started on run 12's route as run 14 and has not been judged.
 
 The partitions' timing views read hold on their outputs better than flat timing of both levels' final
 netlists: on run 12 the top register ``fill_word[1]`` had +5.9 ps at FF from the cache's view and
@@ -644,8 +653,9 @@ Open items
 - ``net19016`` (93.6 um from the SDFHx1 register ``u_final_merge.out_data_inverted[37]`` to the
   output buffer ``output19016``) is at 0.341 ns of slew at SS on run 13. It was under the limit on
   run 12's routed database (88.7 um); the ECO's setup repair upsized its other load and its route
-  laid it longer, after the design repair. A second design repair after the ECO's route and
-  extraction, followed by a short route of what it changes, has not been written.
+  laid it longer, after the design repair. The ECO's design pass (37ba358) repaired it in a scratch
+  run on run 13's ECO database (no pin over max slew, 2 route markers left); no sign-off run has
+  judged a database with that pass.
 - Flat timing of run 13's final netlists (``flat_timing_run13.txt``) puts every partition within
   its planned skew at both corners (slices +30.5 to +37.2 ps after the top's mean at SS against +40,
   the cache -3.7 ps against 0) and meets setup (+8.5 ps) and hold (+1.1 ps at FF) in both modes.

@@ -262,3 +262,14 @@ among them, and every failing item has a pending row: the slew of net19016's thr
 routing markers and the M2 short at the corner of ``u_slice2`` (also the short of the LVS trace),
 and the drop at the partitions' centre nodes (``tool:`` rows). ``psu_top_run13_final.png`` is drawn
 from run 13's final database by the commands of ``make picture``, run by hand.
+
+The ECO's design pass (37ba358) was tried alone on run 13's ECO database in a scratch folder
+(``ECO_REPAIR`` = 0, ``ECO_DESIGN_PASSES`` = 1, 10 threads): on the extraction it found one slew
+violation, resized one cell and added one buffer, routed 5 nets again (75, 13, then 4 down to 2
+markers over 40 iterations, 37 minutes), and its extraction gave no pin over max slew, setup +0.009
+ns at SS and hold +0.004 ns at FF. The two markers left are at the same corner of ``u_slice2``
+(``net20624`` to the slice's obstruction on M2, ``net21756`` to ``net22777`` on M4). Run 14, the
+whole ECO stage of 37ba358 on run 12's route at 12 threads, was started after it; its first pass
+repeated run 13's repairs (108 threshold swaps, 104 cells added, 179 nets routed again) and route
+(3,047, 398, 234, 85 markers over its first iterations), and it had not ended when this record was
+written, so it has no row.

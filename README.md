@@ -37,7 +37,11 @@ of run 13's final netlists (`runs/flat_timing_run13.txt`) meets setup (+8.5 ps a
 ps at FF) in both modes with every partition within its planned skew; it fails only on the slices'
 scan ports, whose func-mode outside part (782.0 ps) is over its budget of 705.6 ps with +102.2 ps of
 slack. The layout checks, the scan shift simulation (48 chains), the netlist four-state check and
-the hit latency (35 cycles) pass on run 13's final netlists.
+the hit latency (35 cycles) pass on run 13's final netlists. Since 37ba358 the ECO stage runs a
+design repair on its own extraction while pins are over the slew limit; tried alone on run 13's ECO
+database it left no pin over the limit and 2 route markers at the same corner, and no sign-off run
+has judged it yet. Run 13 was made by the ECO stage of d15700a; `make` with the current stage makes
+its ECO and final stages again.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
