@@ -63,6 +63,7 @@ top ECO (run 13)               psu_top   eco        +0.009   0.000    +0.004   n
 top final (run 13)             psu_top   finish     +0.009   0.000    +0.004   n/a        4      6,485      d15700a
 top flat timing (run 13)       psu_top   flat       +0.0085  0.000    +0.0011  n/a        n/a    6,485      d15700a
 top sign-off run (run 13)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,485      d15700a
+top ECO, design pass (run 14) psu_top   eco        +0.009   0.000    +0.004   n/a        7      6,486      37ba358
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -271,5 +272,9 @@ ns at SS and hold +0.004 ns at FF. The two markers left are at the same corner o
 (``net20624`` to the slice's obstruction on M2, ``net21756`` to ``net22777`` on M4). Run 14, the
 whole ECO stage of 37ba358 on run 12's route at 12 threads, was started after it; its first pass
 repeated run 13's repairs (108 threshold swaps, 104 cells added, 179 nets routed again) and route
-(3,047, 398, 234, 85 markers over its first iterations), and it had not ended when this record was
-written, so it has no row.
+(3,047, 398, 234, 85 markers over its first iterations, 4 after its 40th), then its design pass
+found the same 3 pins over max slew, resized one cell, added one buffer and routed 5 nets again, whose
+route went from 130 markers to 7 and stood at 7 to its 40th iteration (all 7 within 1.6 um of the
+same corner). Its extraction gave no pin over max slew, setup +0.009 ns at SS and hold +0.004 ns at FF
+(29,872 cells, 6,486 um2; the "design pass" row). Its finish stage and a sign-off run have not been
+made.

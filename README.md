@@ -39,8 +39,9 @@ scan ports, whose func-mode outside part (782.0 ps) is over its budget of 705.6 
 slack. The layout checks, the scan shift simulation (48 chains), the netlist four-state check and
 the hit latency (35 cycles) pass on run 13's final netlists. Since 37ba358 the ECO stage runs a
 design repair on its own extraction while pins are over the slew limit; tried alone on run 13's ECO
-database it left no pin over the limit and 2 route markers at the same corner, and no sign-off run
-has judged it yet. Run 13 was made by the ECO stage of d15700a; `make` with the current stage makes
+database it left no pin over the limit and 2 route markers at the same corner, and in the whole
+stage on run 12's route (run 14) no pin over the limit and 7 markers there; no sign-off run has
+judged it yet. Run 13 was made by the ECO stage of d15700a; `make` with the current stage makes
 its ECO and final stages again.
 
 | Target | Specification | Measured | Source |
