@@ -14,6 +14,7 @@ Target              Script                       Database and files
 ``5_1_grt.odb``     ``flow/scripts/route.tcl``   global route and repair on its wires
 ``5_route.odb``     ``flow/scripts/route.tcl``   detailed route, antenna check
 ``5_3_eco.odb``     ``flow/scripts/eco.tcl``     net names, repair on the routed database
+``5_4_corners.odb`` ``flow/py/corners.py``       the ECO's markers routed again, widened guides
 ``6_final.odb``     ``flow/scripts/finish.tcl``  fill, ``6_final.def``, ``6_final.v``,
                                                  ``6_final.spef``
 ``final.gds``       ``flow/py/stream.py``        ``6_final.gds`` streamed from the DEF, copied
@@ -143,6 +144,8 @@ Setting                     Value                         Use
 ``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 40)    iterations of the ECO's detailed route
 ``ECO_RIP_ROUNDS``          2 (top 0)                     rounds that route the nets at markers again
 ``ECO_DESIGN_PASSES``       0 (top 1)                     design repairs on the ECO's own extraction
+``ECO_CORNER_ROUNDS``       0 (top 2)                     marker nets routed again with widened guides
+``ECO_CORNER_GUIDE_MARGIN`` 4                             gcells that a guide reaches round a marker
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
 
@@ -323,6 +326,55 @@ chain output port from its tie-off to the last flop of the chain, and where synt
 tie-off with other constant inputs (three write data bits of each tag SRAM in the cache partition)
 the tie net kept the port's name. ``write_verilog`` then joined it to the port, so the netlist showed
 the tie cell and the chain driving ``scan_out[0]`` together.
+
+Corner stage
+------------
+
+The top's global route works on gcells of 0.57 um. Along a partition's edge the abstract's
+obstruction covers most of a gcell: at the north-east corner of ``u_slice2`` the obstruction ends 36
+nm short of the gcell column's east side and 90 nm short of the gcell row's north side, and the
+channel north of the slice is full enough that nets from the central column run up the 1.08 um strip
+between that obstruction and the slice's outline and turn west there. The global route counted free
+tracks in the corner gcell and sent nets through it, and the detailed route, which keeps each net
+inside its guides, found no other place for their vias: runs 12 to 14 ended with 4 to 28 markers
+within 1.6 um of that corner. Routing the nets at the markers again from the same guides made them
+more (run 12: 10, then 20 and 28).
+
+``flow/py/corners.py`` (stage ``5_4_corners``, after the ECO stage and before the finish stage) reads
+the ECO's route report, removes the wires of the signal nets named at each marker, and gives each of
+those nets one more guide on every signal layer: the marker's gcell widened by
+``ECO_CORNER_GUIDE_MARGIN`` gcells (the default 4, 2.28 um) on each side. The detailed route then lays
+them again; every other net keeps its wires and guides. It repeats on the new report up to
+``ECO_CORNER_ROUNDS`` times (the top sets 2) while markers remain, keeps each report before a round as
+``5_4_corners_drc_before_roundN.rpt``, and writes the database as read with no rounds (the partitions).
+An unparsed line of the report, a marker without one box or a net name that is not in the design
+stops the stage.
+
+On run 14's ECO database (run 15, 12 threads, 56 minutes), round 1 routed the 7 nets at the 7
+markers again (96, 27 and 43 markers over its first iterations, then 1 to its 40th) and round 2 routed
+the one net left, ``net20498``, again (16, then 2 to its 40th). The 2 markers left are that net's M2
+spacing to ``u_slice2``'s obstruction at 206.874 um, at 113.67 and 113.75 um: a via on the first M3
+track east of the obstruction, whose M2 enclosure comes 13 nm from it. No marker is a short.
+
+Three other ways were tried on run 14's ECO database in scratch folders at 6 threads, and not kept.
+Each took the gcells beside the markers that a partition obstruction covers in part (three, in the
+column at 206.34 to 206.91 um from 112.86 to 114.57 um), put routing obstructions on them and routed
+the 27 nets with guides there again:
+
+* a global route of those nets alone (the global router's incremental mode had rerouted none of them,
+  ``rerouting 0 nets``), then the detailed route: no marker after 8 iterations, but the nets came 4 to
+  90% longer (``u_west_merge.pair_data[35]`` 98.5 to 171.9 um, on a staircase up to 38 um north of its
+  pins), and the final stage read setup at -0.032 ns at SS on that net's path;
+* the old guides with one more guide over the obstructed gcells widened by 2 or by 6 gcells: the
+  detailed route stood at 78 and at 33 markers;
+* the same without the obstructions, widened by 4 gcells: 17 markers.
+
+A global route of the whole design with the obstructions, run as the top's stage at 12 threads, gave
+the same 1,758 markers after the detailed route's first iteration as the global route of those nets
+alone, which suggests that it too routed only the nets without wires; it was stopped at 130 markers.
+
+In each of these the 27 nets' whole wires, about 100 um each, were laid again; the kept way lays again
+only the nets at the markers.
 
 Partition clock branches at the top
 -----------------------------------

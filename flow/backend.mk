@@ -1,6 +1,6 @@
 # Read after the level's settings, so every value here is a default.
 
-.PHONY: cts route eco finish
+.PHONY: cts route eco corners finish
 
 # clock tree
 SIGNAL_LAYERS ?= M2-M6
@@ -68,6 +68,10 @@ ECO_RIP_ROUNDS ?= 2
 ECO_SLEW_BUFFER ?= BUFx8_ASAP7_75t_R
 # design repairs on the ECO's own extraction while pins are over max slew, each routed again
 ECO_DESIGN_PASSES ?= 0
+# rounds that route the nets at the ECO's markers again with guides widened round each
+# marker by ECO_CORNER_GUIDE_MARGIN gcells (flow/py/corners.py)
+ECO_CORNER_ROUNDS ?= 0
+ECO_CORNER_GUIDE_MARGIN ?= 4
 
 # finishing
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -81,6 +85,7 @@ CTS_VARS := THREADS SDC DONT_USE REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT REP
 ROUTE_VARS := THREADS REPAIR_CELLS HOLD_CELLS HOLD_MAX_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_LOCK_CLOCK_CELLS GRT_SPLIT_INCREMENTAL GRT_CLOCK_NDR_UM DRT_END_ITERATION
 ECO_VARS := THREADS ECO_REPAIR ECO_PORT_SKEW PORT_SKEW_MARGIN_PS ECO_BRANCH_SKEW ECO_BRANCH_PADS_MAX CTS_BRANCH_SKEW_PS CTS_PAD_PS CTS_BRANCH_PAD_BUFFER ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CROSSING_HOLD_PS REPAIR_CELLS HOLD_CELLS REPAIR_TNS SIGNAL_LAYERS \
   CLOCK_LAYERS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION ECO_DRT_END_ITERATION ECO_RIP_ROUNDS ECO_SLEW_BUFFER ECO_DESIGN_PASSES
+CORNER_VARS := THREADS SIGNAL_LAYERS CLOCK_LAYERS ECO_DRT_END_ITERATION ECO_CORNER_ROUNDS ECO_CORNER_GUIDE_MARGIN
 FINISH_VARS := FILL_CELLS GDS_FILES
 
 # The clock tree stamp hashes the placed database itself, so that a copy of a
@@ -131,9 +136,19 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
 
 eco: $(BUILD)/5_3_eco.odb
 
+# route repair at the ECO's markers with widened guides
+$(BUILD)/corners.sha: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ --prev $(BUILD)/eco.sha --files flow/py/corners.py --values "$(call values,$(CORNER_VARS))"
+
+$(BUILD)/5_4_corners.odb: $(BUILD)/corners.sha
+	$(OPENROAD) -python -exit flow/py/corners.py > $(BUILD)/logs/5_4_corners.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_corners.log; exit 1)
+	grep -E "^(corners|route|antenna):" $(BUILD)/logs/5_4_corners.log
+
+corners: $(BUILD)/5_4_corners.odb
+
 # fill, final database and DEF, then the GDS from the DEF
-$(BUILD)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $@ --prev $(BUILD)/eco.sha --files flow/scripts/finish.tcl flow/py/stream.py \
+$(BUILD)/finish.sha: $(BUILD)/5_4_corners.odb FORCE
+	@$(STAMP) $@ --prev $(BUILD)/corners.sha --files flow/scripts/finish.tcl flow/py/stream.py \
 	  --values "$(call values,$(FINISH_VARS))"
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/finish.sha

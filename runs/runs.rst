@@ -64,6 +64,7 @@ top final (run 13)             psu_top   finish     +0.009   0.000    +0.004   n
 top flat timing (run 13)       psu_top   flat       +0.0085  0.000    +0.0011  n/a        n/a    6,485      d15700a
 top sign-off run (run 13)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,485      d15700a
 top ECO, design pass (run 14) psu_top   eco        +0.009   0.000    +0.004   n/a        7      6,486      37ba358
+top sign-off run (run 14)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,486      37ba358
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -276,5 +277,12 @@ repeated run 13's repairs (108 threshold swaps, 104 cells added, 179 nets routed
 found the same 3 pins over max slew, resized one cell, added one buffer and routed 5 nets again, whose
 route went from 130 markers to 7 and stood at 7 to its 40th iteration (all 7 within 1.6 um of the
 same corner). Its extraction gave no pin over max slew, setup +0.009 ns at SS and hold +0.004 ns at FF
-(29,872 cells, 6,486 um2; the "design pass" row). Its finish stage and a sign-off run have not been
-made.
+(29,872 cells, 6,486 um2; the "design pass" row). Its finish stage (37ba358, run after a8ec22f)
+gave the same setup and hold. Its sign-off run (``psu_top_signoff_run14.txt``, ``-j 8``, 70 minutes,
+with the pending rows of a8ec22f) ends SIGNOFF FAIL on one item: electrical passes every limit, so its
+pending slew row names nothing and must go. Slack passes (setup +0.00854 ns, hold +0.00396 ns, as
+run 13). Routing is open with 3 markers (net20624's spacing to ``u_slice2`` on M2, shorts of
+``net22871`` to ``push_data[364]`` on M3 and of ``push_data[363]`` to ``push_data[416]`` on M4, all
+within 0.3 um of 207.0, 114.5 um) and the LVS trace with those 2 shorts. The drc check passes. The
+drop ``tool:`` rows were tried again in this run (signoff 1.6d): the same 2.64% and 2.81% at the
+partitions' centre nodes.

@@ -29,15 +29,15 @@ psu_slice,timed_endpoints,34272
 psu_slice,wire_length_um,380347
 psu_top,bench_hit_latency_cycles,35
 psu_top,bench_view_interval_cycles,3
-psu_top,cell_area_um2,6485.43
+psu_top,cell_area_um2,6485.52
 psu_top,core_area_um2,146273
 psu_top,die_area_um2,149811
 psu_top,excepted_endpoints,0
 psu_top,exceptions,2
 psu_top,hold_slack_ns,0.003955
 psu_top,period_ns,1.176
-psu_top,power_mw,125.147
+psu_top,power_mw,125.146
 psu_top,setup_slack_ns,0.008535
 psu_top,synth_cells,21244
 psu_top,timed_endpoints,47450
-psu_top,wire_length_um,739098
+psu_top,wire_length_um,739096

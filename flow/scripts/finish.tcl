@@ -1,6 +1,6 @@
 set corners {slow fast}
 source flow/scripts/platform.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_corners.odb
 
 # fill every free site, taps kept
 filler_placement $::env(FILL_CELLS)

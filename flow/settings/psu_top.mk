@@ -141,6 +141,13 @@ ECO_CROSSING_HOLD_PS = 8
 # run 13 its setup repair and route put net19016 over the slew limit after
 # its design repair had run.
 ECO_DESIGN_PASSES = 1
+# Runs 12 to 14 left 4 to 28 route markers within 1.6 um of the north-east
+# corner of u_slice2, where the slice abstract's obstruction covers all but
+# 36 nm of a gcell column and 90 nm of a gcell row, and the guides left the
+# detailed route no other place for the vias. The corner stage
+# (flow/py/corners.py) routes the nets at the markers again with guides
+# widened by 4 gcells round each marker.
+ECO_CORNER_ROUNDS = 2
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
