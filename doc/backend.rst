@@ -240,8 +240,8 @@ setup +0.009 ns at SS and hold +0.004 ns at FF as before, and 2 route markers in
 then 4 to 2 over its 40 iterations, 37 minutes): the spacing of ``net20624`` to ``u_slice2`` on
 M2 and a short between ``net21756`` and ``net22777`` on M4, at the same corner. The whole stage with
 the pass, run on run 12's route as run 14, also ended with no pin over max slew and setup and hold
-unchanged, but its pass's route stood at 7 markers at that corner; its finish stage and sign-off have
-not been run.
+unchanged, but its pass's route stood at 7 markers at that corner, which the corner stage (below)
+took to 2 as run 15.
 
 The partitions' timing views read hold on their outputs better than flat timing of both levels' final
 netlists: on run 12 the top register ``fill_word[1]`` had +5.9 ps at FF from the cache's view and

@@ -63,8 +63,9 @@ top ECO (run 13)               psu_top   eco        +0.009   0.000    +0.004   n
 top final (run 13)             psu_top   finish     +0.009   0.000    +0.004   n/a        4      6,485      d15700a
 top flat timing (run 13)       psu_top   flat       +0.0085  0.000    +0.0011  n/a        n/a    6,485      d15700a
 top sign-off run (run 13)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,485      d15700a
-top ECO, design pass (run 14) psu_top   eco        +0.009   0.000    +0.004   n/a        7      6,486      37ba358
+top ECO, design pass (run 14)  psu_top   eco        +0.009   0.000    +0.004   n/a        7      6,486      37ba358
 top sign-off run (run 14)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,486      37ba358
+top corner stage (run 15)      psu_top   corners    +0.009   0.000    +0.004   n/a        2      6,486      3f58f07
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -286,3 +287,22 @@ run 13). Routing is open with 3 markers (net20624's spacing to ``u_slice2`` on M
 within 0.3 um of 207.0, 114.5 um) and the LVS trace with those 2 shorts. The drc check passes. The
 drop ``tool:`` rows were tried again in this run (signoff 1.6d): the same 2.64% and 2.81% at the
 partitions' centre nodes.
+
+Run 15 is run 14's ECO database through the corner stage of 3f58f07 (``flow/py/corners.py``, 12
+threads, 56 minutes) and the finish stage of the same commit. Its first round routed the 7 nets at
+run 14's 7 markers again with guides widened by 4 gcells round each marker (96, 27, 43, then 1 marker
+to the 40th iteration), and its second the one net left, ``net20498`` (16, then 2). The 2 markers
+left are that net's M2 spacing to ``u_slice2``'s obstruction; no short is left. The final stage reads
+setup +0.009 ns at SS and hold +0.004 ns at FF, as run 14, with the same cells (the stage changes
+wires only). Flat timing of its final netlists (``flat_timing_run15.txt``) is within 0.3 ps of run
+13's: setup +8.5 ps at SS, hold +1.1 ps at FF, and the same 42 slice scan ports over their func-mode
+outside budget (782.7 ps against 705.6 ps). The layout checks, the scan shift simulation of all 48
+chains, the four-state check and the hit latency were run on its final netlists
+(``psu_top_layout_checks.txt``, ``gate/``). ``psu_top_run15_corner.png`` shows the corner in its GDS
+with the 2 markers framed (``flow/py/gds_window.py``). Three other ways of routing that corner again
+were tried on run 14's ECO database at 6 threads and not kept; the back end document gives their
+figures. Its sign-off run (``psu_top_signoff_run15.txt``, ``-j 11``, 63 minutes,
+with this commit's pending rows) ends SIGNOFF OPEN with 27 checks passed, electrical and the LVS
+trace among them now: slack (setup +0.00854 ns, hold +0.00396 ns) and drc pass, routing is open with
+one marker (``net20498`` to ``u_slice2`` on M2 at 206.880, 113.751 um, where the route's report has
+2), and the drop ``tool:`` rows gave the same 2.64% and 2.81%.
