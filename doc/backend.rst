@@ -345,10 +345,20 @@ the ECO's route report, removes the wires of the signal nets named at each marke
 those nets one more guide on every signal layer: the marker's gcell widened by
 ``ECO_CORNER_GUIDE_MARGIN`` gcells (the default 4, 2.28 um) on each side. The detailed route then lays
 them again; every other net keeps its wires and guides. It repeats on the new report up to
-``ECO_CORNER_ROUNDS`` times (the top sets 2) while markers remain, keeps each report before a round as
+``ECO_CORNER_ROUNDS`` times (the top sets 3) while markers remain, keeps each report before a round as
 ``5_4_corners_drc_before_roundN.rpt``, and writes the database as read with no rounds (the partitions).
-An unparsed line of the report, a marker without one box or a net name that is not in the design
-stops the stage.
+An unparsed line of the report, a marker without one box, a net or instance name that is not in the
+design, or a named block in an orientation other than R0, MX, MY or R180 stops the stage.
+
+From round ``ECO_CORNER_KEEPOUT_ROUND`` on (the top sets 3; 0, the default, is never) each round also
+bars vias beside the obstruction of each hardened block named at a marker. Along each edge of that
+obstruction that lies inside the block's outline (so not where the block's pins are), it puts a
+temporary routing obstruction on each via layer next to a signal layer that the block obstructs,
+over the marker's guide window, as wide as the larger pitch of the via layer's two routing layers
+(36 nm on V2, 48 nm on V3 and V4, 64 nm on V5 and V6). A via on the first track beside the obstruction
+always breaks the spacing of its enclosure to the obstruction, so the strip bars no legal via, and
+wires that pass along that track without a via stay legal. The strips are removed after the round's
+detailed route, so the written database has none.
 
 On run 14's ECO database (run 15, 12 threads, 56 minutes), round 1 routed the 7 nets at the 7
 markers again (96, 27 and 43 markers over its first iterations, then 1 to its 40th) and round 2 routed
@@ -375,6 +385,29 @@ alone, which suggests that it too routed only the nets without wires; it was sto
 
 In each of these the 27 nets' whole wires, about 100 um each, were laid again; the kept way lays again
 only the nets at the markers.
+
+The via keep-outs were tried three ways after run 15, at 12 threads, and the top does not use them
+(it keeps ``ECO_CORNER_ROUNDS`` = 2 and no keep-out round, as run 15):
+
+* Keep-outs on the routing layers M2 to M6 themselves, one pitch wide, from round 1 on run 14's ECO
+  database: the detailed route stood at 34 markers from its fourth iteration, about 20 minutes an
+  iteration, since the strips also barred the nets whose guides run up that gcell column (the first
+  M3 track is its only free one); stopped in round 1.
+* Via keep-outs from round 1 on run 14's ECO database: round 1 cleared every marker at the
+  obstruction (94, 28, 38, then 1 by its 33rd iteration), but left one short on M2 at 114.66 um
+  between ``net21773`` and ``net22777``, just north of the slice's outline (206.887 to 207.167 um);
+  round 2 routed both again and left two shorts there (``net22777`` with ``net21773`` and with
+  ``net21767``); stopped before round 3.
+* One via keep-out round on run 15's corner database (a scratch session from that database and the
+  marker report of its round 2): ``net20498`` no longer met the obstruction, but the round ended
+  with it shorted on M2 to ``net21773`` at the same place (15 markers after the first iteration, 2
+  through the 35th, 1 at the 40th).
+
+``net21773`` runs on M2 along 114.669 um from 202.077 to 208.125 um, one track above the slice's
+outline, and the nets that the rounds lay again cross that track there. ``net20498``'s own guides
+beyond the round's window still lead it down into the gcell row of the corner (M4 along 114.0 to
+114.57 um from 208.62 um east), although both its pins lie north of the slice (117.52, 118.395 and
+214.415, 116.775 um).
 
 Partition clock branches at the top
 -----------------------------------
@@ -765,12 +798,22 @@ Open items
   are streamed from is the same.
 - The sign-off drop check gives each partition one node at its centre that carries the
   partition's whole current, so the top's drop reads 2.64% (VDD) and 2.81% (VSS) there, against
-  1.31% and 1.92% at the top's own cells in the same run (``make ir-top-cells``, run 13); the partitions'
+  1.31% and 1.92% at the top's own cells in the same run (``make ir-top-cells``, runs 13 and 15); the partitions'
   own drops are 0.53% (slice) and 0.45% (cache). No analysis with the partitions' current spread
   over their supply pins has been run.
 - The cache was not rebuilt with this pass's flow: its stage stamps no longer match (synthesis
   settings and the ECO script changed since its signed-off run), and its signed-off database is the
-  one of commit 726c0c5.
+  one of commit 726c0c5. Its synthesis alone was run again from the working tree of the commit
+  that adds this sentence, into a scratch folder (``make LEVEL=psu_cache`` of the netlist, with
+  ``SYNTH_REGISTER_NAMES`` 0 for the cache): the netlist was byte for byte the signed-off one. The
+  stages after it were not run again.
+- The top's corner stage stamp no longer matches run 15's: the stage's script gained the via
+  keep-outs, and its stamp the setting ``ECO_CORNER_KEEPOUT_ROUND`` (0 for the top: none). A make of
+  the top would run its corner stage and finish again, which by reading of the script lays the same
+  wires as run 15 at the same 12 threads; that rerun was not made.
+- Neither partition has a corner stage stamp (the stage came after their signed-off runs), so a
+  make of either would also run that stage, which with no rounds writes the database as read, and
+  the finish stage after it.
 - The cache's ECO stage found no net to route again, although its repairs split nets. The detailed
   router and the sign-off routing check found nothing wrong, but the reason was not examined.
 - A detailed route of the slice takes up to 19 GB, and its ECO stage 20 GB, so at most one of them

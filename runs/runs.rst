@@ -66,6 +66,9 @@ top sign-off run (run 13)      psu_top   signoff    +0.00854 0.000    +0.00396 n
 top ECO, design pass (run 14)  psu_top   eco        +0.009   0.000    +0.004   n/a        7      6,486      37ba358
 top sign-off run (run 14)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,486      37ba358
 top corner stage (run 15)      psu_top   corners    +0.009   0.000    +0.004   n/a        2      6,486      3f58f07
+top keep-outs, layers (16a)    psu_top   corners    n/a      n/a      n/a      n/a        34     n/a        not kept
+top via keep-outs (16b)        psu_top   corners    n/a      n/a      n/a      n/a        2      n/a        not kept
+top via keep-out round (16c)   psu_top   corners    n/a      n/a      n/a      n/a        1      n/a        this record
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -306,3 +309,13 @@ with this commit's pending rows) ends SIGNOFF OPEN with 27 checks passed, electr
 trace among them now: slack (setup +0.00854 ns, hold +0.00396 ns) and drc pass, routing is open with
 one marker (``net20498`` to ``u_slice2`` on M2 at 206.880, 113.751 um, where the route's report has
 2), and the drop ``tool:`` rows gave the same 2.64% and 2.81%.
+
+Trials 16a to 16c (12 threads, scratch or stopped, none finished or judged) tried temporary
+obstructions beside ``u_slice2``'s obstruction during the corner stage's rounds; the back end
+document gives their figures. 16a put them on the routing layers from round 1 on run 14's ECO
+database, in a form of the stage that was not committed, and stood at 34 markers (stopped). 16b put
+them on the via layers from round 1, as ``ECO_CORNER_KEEPOUT_ROUND`` = 1 of this record's stage
+does: rounds 1 and 2 ended at 1 and 2 shorts on M2 just north of the slice's outline (stopped before
+round 3). 16c is one round with the via keep-outs on run 15's corner database (this record's stage
+with ``ECO_CORNER_ROUNDS`` = 1 and ``ECO_CORNER_KEEPOUT_ROUND`` = 1, in a scratch folder): 1 short
+on M2 at the same place. The top keeps run 15's settings, and run 15 stays its judged database.

@@ -2,7 +2,8 @@
 
 Usage: openroad -python -exit flow/py/corners.py
 (environment: BUILD, THREADS, SIGNAL_LAYERS, CLOCK_LAYERS,
-ECO_DRT_END_ITERATION, ECO_CORNER_ROUNDS, ECO_CORNER_GUIDE_MARGIN)
+ECO_DRT_END_ITERATION, ECO_CORNER_ROUNDS, ECO_CORNER_GUIDE_MARGIN,
+ECO_CORNER_KEEPOUT_ROUND)
 
 Reads BUILD/5_3_eco.odb, the ECO stage's routed database, and writes
 BUILD/5_4_corners.odb.
@@ -25,6 +26,26 @@ then lays those nets again with room round the corner. Every other net
 keeps its wires and guides. Up to ECO_CORNER_ROUNDS rounds while markers
 are left; with 0 rounds the database is written as read.
 
+From round ECO_CORNER_KEEPOUT_ROUND on (0: none), each round also puts
+temporary obstructions on the via layers along every edge of a hardened block's
+obstruction that a marker names, where that edge lies inside the block's
+outline (so not where the block's pins are), over the marker's widened guide
+window: on each via layer next to a signal layer that the block obstructs,
+a strip as wide as the larger pitch of the via layer's two routing layers.
+On run 15 a second round with guides alone left net20498's via on the first
+M3 track east of u_slice2's obstruction (206.901 um against the edge at
+206.874), with its M2 enclosure 13 nm from the obstruction; a wider guide (8
+gcells) did not move it. A via there always breaks the spacing to the
+obstruction, so the strip bars no legal via, and wires that pass along the
+first track without a via stay legal. The keep-outs are removed after each
+round, so the written database has none. Tried from round 1 on run 14's ECO
+database, they cleared every marker at the obstruction, but the rounds then
+stood at 1 and 2 shorts on M2 just north of the corner among the nets routed
+again; one keep-out round on run 15's corner database left net20498 shorted
+there too. On routing layers (not only via layers) they also barred the nets
+whose guides run up that gcell column, and the detailed route stood at 34
+markers. The top does not use them.
+
 Lines that start with 'corners:' or 'route:' are the stage's record.
 """
 
@@ -39,6 +60,7 @@ BUILD = os.environ["BUILD"]
 ROUNDS = int(os.environ["ECO_CORNER_ROUNDS"])
 REPORT = BUILD + "/reports/5_4_corners_drc.rpt"
 MARGIN = int(os.environ["ECO_CORNER_GUIDE_MARGIN"])
+KEEPOUT_ROUND = int(os.environ["ECO_CORNER_KEEPOUT_ROUND"])
 
 tech = Tech()
 design = Design(tech)
@@ -66,9 +88,15 @@ def markers(report):
         for line in lines:
             if re.match(r"^\s*violation type", line):
                 count += 1
-                found.append([None, {}])
+                found.append([None, {}, []])
             elif re.match(r"^\s*srcs:", line):
                 for source in line.split(":", 1)[1].split():
+                    if source.startswith("inst:") and found:
+                        inst = block.findInst(source[5:].replace("\\", ""))
+                        if inst is None:
+                            raise SystemExit("corners: instance %s of %s is not in the design" % (source, report))
+                        found[-1][2].append(inst)
+                        continue
                     if not source.startswith("net:"):
                         continue
                     name = source[4:]
@@ -84,7 +112,7 @@ def markers(report):
                     raise SystemExit("corners: unparsed marker line in %s: %s" % (report, line.strip()))
                 x1, y1, x2, y2 = (float(v) for v in match.groups())
                 found[-1][0] = (round((x1 + x2) / 2 * units), round((y1 + y2) / 2 * units))
-    if any(point is None for point, nets in found) or len(found) != count:
+    if any(point is None for point, nets, insts in found) or len(found) != count:
         raise SystemExit("corners: %d markers, not each with one box, in %s" % (count, report))
     return found
 
@@ -119,6 +147,61 @@ def signal_layers(spec):
     return [db_tech.findRoutingLayer(level).getName() for level in levels]
 
 
+def keepouts(box, insts, layers):
+    """Temporary via obstructions along the edges of the blocks' obstructions in box.
+
+    For each hardened block named at a marker and each of its obstruction
+    shapes on a signal layer, each edge that lies inside the block's outline
+    and meets box gets a strip on the via layers below and above that layer,
+    as wide as the larger pitch of the via layer's routing layers, outside
+    the edge, clipped to box along the edge and reaching that width past its
+    ends. Returns the strips as (layer, x1, y1, x2, y2)."""
+    created = []
+    names = set(layer.getName() for layer in layers)
+    for inst in insts:
+        if not inst.getMaster().isBlock():
+            continue
+        outline = inst.getBBox()
+        width = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        orient = inst.getOrient()
+        if orient not in ("R0", "MX", "MY", "R180"):
+            raise SystemExit("corners: %s has orientation %s, not handled" % (inst.getName(), orient))
+        for shape in inst.getMaster().getObstructions():
+            layer = shape.getTechLayer()
+            if layer is None or layer.getName() not in names:
+                continue
+            xs = (shape.xMin(), shape.xMax())
+            ys = (shape.yMin(), shape.yMax())
+            if orient in ("MY", "R180"):
+                xs = (width - xs[1], width - xs[0])
+            if orient in ("MX", "R180"):
+                ys = (height - ys[1], height - ys[0])
+            r = odb.Rect(outline.xMin() + xs[0], outline.yMin() + ys[0], outline.xMin() + xs[1], outline.yMin() + ys[1])
+            for cut in (layer.getLowerLayer(), layer.getUpperLayer()):
+                if cut is None or cut.getType() != "CUT":
+                    continue
+                below, above = cut.getLowerLayer(), cut.getUpperLayer()
+                if below is None or above is None or below.getName() not in names or above.getName() not in names:
+                    continue
+                pitch = max(below.getPitch(), above.getPitch())
+                strips = []
+                if r.xMax() < outline.xMax():
+                    strips.append((r.xMax(), r.yMin() - pitch, r.xMax() + pitch, r.yMax() + pitch))
+                if r.xMin() > outline.xMin():
+                    strips.append((r.xMin() - pitch, r.yMin() - pitch, r.xMin(), r.yMax() + pitch))
+                if r.yMax() < outline.yMax():
+                    strips.append((r.xMin() - pitch, r.yMax(), r.xMax() + pitch, r.yMax() + pitch))
+                if r.yMin() > outline.yMin():
+                    strips.append((r.xMin() - pitch, r.yMin() - pitch, r.xMax() + pitch, r.yMin()))
+                for x1, y1, x2, y2 in strips:
+                    x1, y1 = max(x1, box[0]), max(y1, box[1])
+                    x2, y2 = min(x2, box[2]), min(y2, box[3])
+                    if x1 < x2 and y1 < y2:
+                        created.append((cut.getName(), x1, y1, x2, y2))
+    return created
+
+
 tcl("set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)")
 violations = 0
 if ROUNDS > 0:
@@ -139,8 +222,11 @@ for round_ in range(1, ROUNDS + 1):
     shutil.copyfile(REPORT, BUILD + "/reports/5_4_corners_drc_before_round%d.rpt" % round_)
     boxes = {}
     nets = {}
-    for point, named in markers(REPORT):
+    strips = set()
+    for point, named, insts in markers(REPORT):
         box = window([point], MARGIN)
+        if 0 < KEEPOUT_ROUND <= round_:
+            strips.update(keepouts(box, insts, layers))
         for name, net in named.items():
             nets[name] = net
             boxes.setdefault(name, set()).add(box)
@@ -155,10 +241,24 @@ for round_ in range(1, ROUNDS + 1):
             for layer in layers:
                 odb.dbGuide.create(net, layer, layer, odb.Rect(*box), False)
     print("corners: round %d, guides on %s" % (round_, ", ".join(layer.getName() for layer in layers)), flush=True)
+    merged = []
+    for strip in sorted(strips):
+        last = merged[-1] if merged else None
+        if last and last[0] == strip[0] and last[1] == strip[1] and last[3] == strip[3] and strip[2] <= last[4]:
+            merged[-1] = last[:4] + (max(last[4], strip[4]),)
+        else:
+            merged.append(strip)
+    blocked = []
+    for name, x1, y1, x2, y2 in merged:
+        blocked.append(odb.dbObstruction_create(block, db_tech.findLayer(name), x1, y1, x2, y2))
+        print("corners: round %d, keep-out on %s from (%s, %s) to (%s, %s)"
+              % (round_, name, um(x1), um(y1), um(x2), um(y2)), flush=True)
     tcl("detailed_route -output_drc %s -droute_end_iter %s -save_guide_updates -verbose 1"
         % (REPORT, os.environ["ECO_DRT_END_ITERATION"]))
     violations = len(markers(REPORT))
     print("route: %d violations after corner round %d" % (violations, round_), flush=True)
+    for obstruction in blocked:
+        odb.dbObstruction_destroy(obstruction)
 
 if ROUNDS > 0:
     tcl("check_antennas -report_file %s/reports/5_4_corners_antenna.rpt" % BUILD)

@@ -146,7 +146,12 @@ ECO_DESIGN_PASSES = 1
 # 36 nm of a gcell column and 90 nm of a gcell row, and the guides left the
 # detailed route no other place for the vias. The corner stage
 # (flow/py/corners.py) routes the nets at the markers again with guides
-# widened by 4 gcells round each marker.
+# widened by 4 gcells round each marker. On run 15 the second round left one
+# marker: net20498's via on the first M3 track beside the obstruction, its M2
+# enclosure 13 nm from it. The stage's via keep-outs (ECO_CORNER_KEEPOUT_ROUND)
+# are not used here: from round 1 they cleared the obstruction's markers but
+# left shorts on M2 just north of the corner, and as a third round after run
+# 15's two they left one such short (doc/backend.rst, corner stage).
 ECO_CORNER_ROUNDS = 2
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).

@@ -33,7 +33,10 @@ the partitions' centre nodes (`tool:` rows, 2.64% and 2.81%, the same with signo
 are over the slew limit, which left none (run 14), and the corner stage (`flow/py/corners.py`) routes
 the nets at the ECO's route markers again with guides widened round each marker: run 14's 7 markers
 at that corner, 2 of them shorts, came to 2 with no short (`doc/backend.rst`, corner stage), and
-the LVS trace has no short left.
+the LVS trace has no short left. The stage can also bar vias beside a block's obstruction during
+its rounds (`ECO_CORNER_KEEPOUT_ROUND`); tried after run 15, that cleared the marker at the
+obstruction but left a short on M2 one track north of the slice's outline (trials 16a to 16c in
+`runs/runs.rst`), so the top does not use it and run 15 stays its judged database.
 Earlier, the ECO of run 13 read its SDC after its first extraction, buffered the scan enable net that
 run 12 left at 0.462 ns, and repaired the top's registers that capture from partition outputs with 8
 ps more hold uncertainty, since flat timing of run 12 read those paths up to 11.7 ps worse than the
@@ -55,7 +58,7 @@ cycles) pass on run 15's final netlists.
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | rectangle about twice as wide as tall | 552.1 x 271.4 um, ratio 2.03 | floorplan |
 | Cells | 25,000 / 19,000 / 10,000 estimated | 41,940 / 39,501 / 21,244 at synthesis; 50,189 slice, 42,367 cache and 29,872 top routed (run 15) | specification, Size |
-| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.81% (VSS) at the partitions' centre nodes (runs 13 to 15), 1.31% and 1.92% at its own cells (run 13) | sign-off runs, `make ir-top-cells` (run 13; not run on run 15) |
+| Static IR drop | 1% a partition, 2% the top | slice 0.53%; cache 0.41% (VDD), 0.45% (VSS); top 2.64% (VDD) and 2.81% (VSS) at the partitions' centre nodes (runs 13 to 15), 1.31% and 1.92% at its own cells (runs 13 and 15) | sign-off runs, `make ir-top-cells` (runs 13 and 15) |
 | Spine routing | no global route overflow | 0 overflow on the top after its clock tree and repairs (286 edges before the attribute pins were spread) | top global route (1647d87) |
 | Sign-off | SIGNOFF PASS at every level | cache PASS (726c0c5); slice PASS (run 11, 8a4ed86); top OPEN (run 15 at 3f58f07: one routing marker at one corner, ir `tool:` rows, each a pending row) | `signoff run` |
 
