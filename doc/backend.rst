@@ -386,8 +386,7 @@ alone, which suggests that it too routed only the nets without wires; it was sto
 In each of these the 27 nets' whole wires, about 100 um each, were laid again; the kept way lays again
 only the nets at the markers.
 
-The via keep-outs were tried three ways after run 15, at 12 threads, and the top does not use them
-(it keeps ``ECO_CORNER_ROUNDS`` = 2 and no keep-out round, as run 15):
+The via keep-outs alone were tried three ways after run 15, at 12 threads, and not kept:
 
 * Keep-outs on the routing layers M2 to M6 themselves, one pitch wide, from round 1 on run 14's ECO
   database: the detailed route stood at 34 markers from its fourth iteration, about 20 minutes an
@@ -408,6 +407,25 @@ outline, and the nets that the rounds lay again cross that track there. ``net204
 beyond the round's window still lead it down into the gcell row of the corner (M4 along 114.0 to
 114.57 um from 208.62 um east), although both its pins lie north of the slice (117.52, 118.395 and
 214.415, 116.775 um).
+
+From round ``ECO_CORNER_REGUIDE_ROUND`` on (the top sets 3; 0, the default, is never) the nets at the
+markers lose all their guides and get one on every signal layer over the bounding box of their pins
+on the gcell grid, widened by ``ECO_CORNER_REGUIDE_MARGIN`` gcells (the default 2), and one on the
+layer below the signal layers over each pin's gcell, in place of the window round the marker. A pin
+or port without a shape stops the stage. For ``net20498`` the box is 116.28 to 216.03 um by 115.14
+to 119.70 um, wholly north of the slice.
+
+Run 16 is run 15's corner database with one such round, keep-outs and new guides together: the
+stage of this pass with ``ECO_CORNER_ROUNDS`` = 1 and both round settings 1, run in a scratch folder
+on run 15's corner database and the marker report of its round 2 (12 threads, 34 minutes). It routed
+``net20498`` again: 23, 11, 15 and 10 markers over its first iterations, then none at the fifth, and
+no antenna. That database became the top's ``5_4_corners.odb`` under the stamp of the committed
+settings (three rounds, the third with keep-outs and new guides), and the finish stage ran from it.
+By reading of the script a stage of three rounds in one session gives the same database, since its
+first two rounds are run 15's at the same 12 threads and its third starts from their database and
+report; that stage has not been run in one session. The final stage reads setup +0.009 ns at SS
+and hold +0.004 ns at FF, as run 15, with the same 29,872 cells. The sign-off run of run 16 passes
+routing and the LVS trace, and is open only on the drop ``tool:`` rows.
 
 Partition clock branches at the top
 -----------------------------------
@@ -807,10 +825,9 @@ Open items
   that adds this sentence, into a scratch folder (``make LEVEL=psu_cache`` of the netlist, with
   ``SYNTH_REGISTER_NAMES`` 0 for the cache): the netlist was byte for byte the signed-off one. The
   stages after it were not run again.
-- The top's corner stage stamp no longer matches run 15's: the stage's script gained the via
-  keep-outs, and its stamp the setting ``ECO_CORNER_KEEPOUT_ROUND`` (0 for the top: none). A make of
-  the top would run its corner stage and finish again, which by reading of the script lays the same
-  wires as run 15 at the same 12 threads; that rerun was not made.
+- The top's corner database of run 16 was made by one round in a scratch session from run 15's
+  corner database, not by the three-round stage that its stamp stands for (corner stage above); a
+  make from a clean build runs the three rounds in one session, which has not been run.
 - Neither partition has a corner stage stamp (the stage came after their signed-off runs), so a
   make of either would also run that stage, which with no rounds writes the database as read, and
   the finish stage after it.

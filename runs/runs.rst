@@ -68,7 +68,10 @@ top sign-off run (run 14)      psu_top   signoff    +0.00854 0.000    +0.00396 n
 top corner stage (run 15)      psu_top   corners    +0.009   0.000    +0.004   n/a        2      6,486      3f58f07
 top keep-outs, layers (16a)    psu_top   corners    n/a      n/a      n/a      n/a        34     n/a        not kept
 top via keep-outs (16b)        psu_top   corners    n/a      n/a      n/a      n/a        2      n/a        not kept
-top via keep-out round (16c)   psu_top   corners    n/a      n/a      n/a      n/a        1      n/a        this record
+top via keep-out round (16c)   psu_top   corners    n/a      n/a      n/a      n/a        1      n/a        c7353dc
+top corner round (run 16)      psu_top   corners    +0.009   0.000    +0.004   n/a        0      6,486      this record
+top flat timing (run 16)       psu_top   flat       +0.0085  0.000    +0.0011  n/a        n/a    6,486      this record
+top sign-off run (run 16)      psu_top   signoff    +0.00854 0.000    +0.00396 n/a        0      6,486      this record
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -314,8 +317,25 @@ Trials 16a to 16c (12 threads, scratch or stopped, none finished or judged) trie
 obstructions beside ``u_slice2``'s obstruction during the corner stage's rounds; the back end
 document gives their figures. 16a put them on the routing layers from round 1 on run 14's ECO
 database, in a form of the stage that was not committed, and stood at 34 markers (stopped). 16b put
-them on the via layers from round 1, as ``ECO_CORNER_KEEPOUT_ROUND`` = 1 of this record's stage
+them on the via layers from round 1, as ``ECO_CORNER_KEEPOUT_ROUND`` = 1 of the stage of c7353dc
 does: rounds 1 and 2 ended at 1 and 2 shorts on M2 just north of the slice's outline (stopped before
-round 3). 16c is one round with the via keep-outs on run 15's corner database (this record's stage
+round 3). 16c is one round with the via keep-outs on run 15's corner database (the stage of c7353dc
 with ``ECO_CORNER_ROUNDS`` = 1 and ``ECO_CORNER_KEEPOUT_ROUND`` = 1, in a scratch folder): 1 short
-on M2 at the same place. The top keeps run 15's settings, and run 15 stays its judged database.
+on M2 at the same place.
+
+Run 16 is run 15's corner database with one more round that takes the via keep-outs and gives the
+net at the markers new guides over its pins' box widened by 2 gcells (this record's stage with one
+round and both round settings 1, a scratch session at 12 threads, 34 minutes): ``net20498`` routed
+again with no marker from the fifth iteration. Its database became the top's corner database under
+the stamp of the committed settings (three rounds, the third with both), and the finish stage of
+this record ran from it: setup +0.009 ns at SS and hold +0.004 ns at FF, 29,872 cells, as run 15.
+``psu_top_run16_corner.png`` shows the corner in its GDS (no marker). Its sign-off run
+(``psu_top_signoff_run16.txt``, ``-j 11``, 53 minutes, with this commit's pending rows, the routing
+row taken out) ends SIGNOFF OPEN with 28 checks passed: slack (setup +0.00854 ns, hold +0.00396 ns),
+routing, the LVS trace, electrical and drc pass, and only the drop ``tool:`` rows are open (the same
+2.64% and 2.81%; ``make ir-top-cells`` reads the same 1.31% and 1.92% at the top's own cells,
+``psu_top_ir_top_cells_run16.txt``). Flat timing of its final netlists (``flat_timing_run16.txt``)
+reads setup +8.5 ps at SS and hold +1.1 ps at FF, with 43 slice scan ports over their func-mode
+outside budget (one more than run 15: ``u_slice2/scan_out[7]`` at 706.0 ps against 705.6 ps; 705.1 ps
+on run 15). The layout checks, the scan shift simulation of all 48 chains, the four-state check and
+the hit latency (35 cycles) pass on its final netlists.

@@ -40,4 +40,4 @@ psu_top,power_mw,125.146
 psu_top,setup_slack_ns,0.008535
 psu_top,synth_cells,21244
 psu_top,timed_endpoints,47450
-psu_top,wire_length_um,739095
+psu_top,wire_length_um,739100

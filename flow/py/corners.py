@@ -3,7 +3,7 @@
 Usage: openroad -python -exit flow/py/corners.py
 (environment: BUILD, THREADS, SIGNAL_LAYERS, CLOCK_LAYERS,
 ECO_DRT_END_ITERATION, ECO_CORNER_ROUNDS, ECO_CORNER_GUIDE_MARGIN,
-ECO_CORNER_KEEPOUT_ROUND)
+ECO_CORNER_KEEPOUT_ROUND, ECO_CORNER_REGUIDE_ROUND, ECO_CORNER_REGUIDE_MARGIN)
 
 Reads BUILD/5_3_eco.odb, the ECO stage's routed database, and writes
 BUILD/5_4_corners.odb.
@@ -44,7 +44,19 @@ stood at 1 and 2 shorts on M2 just north of the corner among the nets routed
 again; one keep-out round on run 15's corner database left net20498 shorted
 there too. On routing layers (not only via layers) they also barred the nets
 whose guides run up that gcell column, and the detailed route stood at 34
-markers. The top does not use them.
+markers.
+
+From round ECO_CORNER_REGUIDE_ROUND on (0: none), the nets at the markers
+also lose all their guides and get one guide on every signal layer over the
+bounding box of their pins, on the gcell grid, widened by
+ECO_CORNER_REGUIDE_MARGIN gcells, and one on the pin layer below over each
+pin's gcell, in place of the widened window round the marker. Outside the
+window, net20498's old guides led it down into the corner's gcell row (M4
+along 114.0 to 114.57 um from 208.62 um east), although both its pins lie
+north of the slice; with its pins' box widened by 2 gcells (116.28 to
+216.03 um by 115.14 to 119.70 um) and the via keep-outs, one round on run
+15's corner database left no marker. The top takes both from round 3, after
+run 15's two rounds.
 
 Lines that start with 'corners:' or 'route:' are the stage's record.
 """
@@ -61,6 +73,8 @@ ROUNDS = int(os.environ["ECO_CORNER_ROUNDS"])
 REPORT = BUILD + "/reports/5_4_corners_drc.rpt"
 MARGIN = int(os.environ["ECO_CORNER_GUIDE_MARGIN"])
 KEEPOUT_ROUND = int(os.environ["ECO_CORNER_KEEPOUT_ROUND"])
+REGUIDE_ROUND = int(os.environ["ECO_CORNER_REGUIDE_ROUND"])
+REGUIDE_MARGIN = int(os.environ["ECO_CORNER_REGUIDE_MARGIN"])
 
 tech = Tech()
 design = Design(tech)
@@ -235,6 +249,29 @@ for round_ in range(1, ROUNDS + 1):
         net = nets[name]
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
+        if 0 < REGUIDE_ROUND <= round_:
+            pins = []
+            for iterm in net.getITerms():
+                ok, x, y = iterm.getAvgXY()
+                if not ok:
+                    raise SystemExit("corners: pin %s of %s has no shape" % (iterm.getMTerm().getName(), name))
+                pins.append((x, y))
+            for bterm in net.getBTerms():
+                ok, x, y = bterm.getFirstPinLocation()
+                if not ok:
+                    raise SystemExit("corners: port %s of %s has no pin" % (bterm.getName(), name))
+                pins.append((x, y))
+            for guide in list(net.getGuides()):
+                odb.dbGuide.destroy(guide)
+            band = window(pins, REGUIDE_MARGIN)
+            print("corners: round %d, %s: guides replaced by (%s, %s) to (%s, %s)"
+                  % (round_, name, um(band[0]), um(band[1]), um(band[2]), um(band[3])))
+            for layer in layers:
+                odb.dbGuide.create(net, layer, layer, odb.Rect(*band), False)
+            pin_layer = db_tech.findRoutingLayer(layers[0].getRoutingLevel() - 1)
+            for pin in pins:
+                odb.dbGuide.create(net, pin_layer, pin_layer, odb.Rect(*window([pin], 0)), False)
+            continue
         for box in sorted(boxes[name]):
             print("corners: round %d, %s: guides added from (%s, %s) to (%s, %s)"
                   % (round_, name, um(box[0]), um(box[1]), um(box[2]), um(box[3])))

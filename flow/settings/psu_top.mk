@@ -148,11 +148,15 @@ ECO_DESIGN_PASSES = 1
 # (flow/py/corners.py) routes the nets at the markers again with guides
 # widened by 4 gcells round each marker. On run 15 the second round left one
 # marker: net20498's via on the first M3 track beside the obstruction, its M2
-# enclosure 13 nm from it. The stage's via keep-outs (ECO_CORNER_KEEPOUT_ROUND)
-# are not used here: from round 1 they cleared the obstruction's markers but
-# left shorts on M2 just north of the corner, and as a third round after run
-# 15's two they left one such short (doc/backend.rst, corner stage).
-ECO_CORNER_ROUNDS = 2
+# enclosure 13 nm from it. A third round bars vias beside the obstruction and
+# gives the nets at the markers new guides over their pins' box: net20498's old
+# guides led it down into the corner's gcell row, though both its pins lie north
+# of the slice. From round 1 the via keep-outs alone left shorts on M2 just north
+# of the corner (doc/backend.rst, corner stage).
+ECO_CORNER_ROUNDS = 3
+ECO_CORNER_KEEPOUT_ROUND = 3
+ECO_CORNER_REGUIDE_ROUND = 3
+ECO_CORNER_REGUIDE_MARGIN = 2
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
