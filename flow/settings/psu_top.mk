@@ -172,6 +172,19 @@ ECO_BRANCH_SKEW = 1
 # design and timing repairs of the global route stage legalised and routed
 # one after the other (see flow/scripts/route.tcl, run 10)
 GRT_SPLIT_INCREMENTAL = 1
+# Setup repair on global route wires only below -100 ps. On clean build C1
+# the first global route took 175 extra iterations against the partitions'
+# whole-outline obstructions, and the timing repair's incremental route
+# stopped twice at its first setup move with GRT-0229 (the usage of a
+# vertical edge at 65535, a count below zero, at gcell 280, 268 in the spine
+# south of u_slice0), with the non-default rules on and off. The worst
+# endpoint was then at -88.5 ps (spine_west_data[142], whose register the
+# routed tree clocked about 110 ps before the launching register), so no
+# setup move is made there. A trial of the stage so (12 threads) ended
+# without the fault, at -0.088 ns of setup (SS) and -0.010 ns of hold (FF)
+# after the hold repair's incremental route. Setup is then repaired by the
+# ECO stage on extracted wires, by resizing and threshold swaps.
+GRT_SETUP_MARGIN = -100
 # Run 12's detailed route stood at 38 markers after its 20th iteration, 8
 # after its 31st and 4 from its 39th, and its 43rd iteration had taken 7
 # minutes to 90% when it was stopped for want of time (2 h 50 min in). The
