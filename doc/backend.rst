@@ -123,7 +123,7 @@ Setting                     Value                         Use
 ``SIGNAL_LAYERS``           M2-M6 (top M2-M7)             signal routing
 ``CLOCK_LAYERS``            M5-M6 (top M6-M7)             clock routing
 ``GRT_ADJUSTMENT``          0.05                          capacity reduction on the signal layers
-``GRT_SETUP_MARGIN``        0 ps                          setup repair on global route wires
+``GRT_SETUP_MARGIN``        0 ps (top -100 ps)            setup repair on global route wires
 ``GRT_HOLD_MARGIN``         5 ps                          hold repair on global route wires
 ``GRT_SLEW_MARGIN``         15%                           slew and capacitance margin of repair_design
 ``DRT_END_ITERATION``       64 (top 20)                   detailed route iterations
@@ -144,7 +144,7 @@ Setting                     Value                         Use
 ``ECO_DRT_END_ITERATION``   DRT_END_ITERATION (top 40)    iterations of the ECO's detailed route
 ``ECO_RIP_ROUNDS``          2 (top 0)                     rounds that route the nets at markers again
 ``ECO_DESIGN_PASSES``       0 (top 1)                     design repairs on the ECO's own extraction
-``ECO_CORNER_ROUNDS``       0 (top 2)                     marker nets routed again with widened guides
+``ECO_CORNER_ROUNDS``       0 (top 3)                     marker nets routed again with widened guides
 ``ECO_CORNER_GUIDE_MARGIN`` 4                             gcells that a guide reaches round a marker
 ``FILL_CELLS``              FILLER, FILLERxp5 (L, R, SL)  fill
 =========================== ============================= ============================================
@@ -184,7 +184,11 @@ On clean build C1 the first global route routed three clock branch pad nets with
 they carried (GRT-0273), and the first setup repair then stopped with GRT-0229 at gcell 280, 268 of
 the spine. A trial stage that took every non-default rule off once the first global route had ended
 (5d9abda) stopped in the same way at the same gcell, so the dropped rules are not the cause, and the
-trial was not kept.
+trial was not kept. The top's setup repair in this stage now leaves every endpoint above -100 ps
+(``GRT_SETUP_MARGIN``, 78c3103). On build C1 its worst endpoint was at -88.5 ps
+(``spine_west_data[142]``, captured about 110 ps before its launch on the global routes), so the
+stage made no setup move, its hold repair's incremental route ended without the fault, and setup is
+repaired by the ECO stage on extracted wires.
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs and finds nothing, and no diode is inserted.
 

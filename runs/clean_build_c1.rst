@@ -49,6 +49,14 @@ stages.
   made no move, ended without the fault: the hold repair's incremental route passed, and the stage
   ended at -0.088 ns of setup at SS and -0.010 ns of hold at FF. So the fault comes with the setup
   repair's moves. The trial is not a fix, and the top was not taken further in this session.
+* From 78c3103 the top's settings carry that margin (``GRT_SETUP_MARGIN`` = -100 ps), so the global
+  route stage makes no setup move below it and setup is left to the ECO stage. The stage's output
+  was taken from the scratch trial rather than run a third time: the trial had run the same
+  ``flow/scripts/route.tcl`` (unchanged since 7aa7eee) with the same variable values and 12 threads,
+  on a clock tree database byte for byte equal to the clone's (the trial's own clock tree stage gave
+  the same ``4_cts.odb``, sha256 compared with ``cmp``). The stage stamp was written by make in the
+  clone (``grt.sha``), and the trial's ``5_1_grt.odb`` (sha256 ``3bd93f51...``), its log and reports
+  were copied in beside it. The top's detailed route started at 01:32 UTC on 2026-12-27.
 
 Results
 -------
