@@ -22,6 +22,8 @@ File                         Content                                        Writ
 ``LEVEL.lef``                abstract: outline, pins, routing layers        ``write_abstract_lef``,
                              blocked over the outline                       ``flow/py/abstract_cover.py``
 ``LEVEL_CORNER.lib``         timing view of one corner                      ``write_timing_model``
+``LEVEL_CORNER_hold.lib``    hold view of one corner, read with             ``flow/scripts/``
+                             ``read_liberty -min`` beside the timing view   ``handoff_hold_view.tcl``
 ``LEVEL.v``                  final netlist, with fill and tap cells         ``6_final.v`` of the flow
 ``LEVEL.spef``               parasitics of the final layout                 ``6_final.spef`` of the flow
 ``LEVEL_MODE_CORNER.sdc``    stand-alone constraints of one mode and corner ``flow/py/handoff_sdc.py``
@@ -194,7 +196,7 @@ liberty-CORNER      the view loads in OpenSTA without an error or an unexpected 
                     one cell of the level's name, every port of the netlist is a pin with the
                     same direction, the only other pins are the LEF's supply pins, every input
                     pin has a ``max_transition``, and both SDC files of the corner read without
-                    a warning
+                    a warning, and the hold view has the same pins
 liberty-corners     the mean delay of the views' arcs falls from slow to typical to fast
 sdc-MODE-CORNER     the SDC sources no file, calls no sign-off procedure and has no variable,
                     and its port slack table equals the project SDC's
@@ -220,7 +222,8 @@ covers the load tables of the output arcs, because an optimistic view hides a mi
 and on a spoiled copy of it, and needs OpenSTA and KLayout but no build. The spoiled inputs are a
 missing file, a LEF outline 1 um taller than the GDS, a GDS label on the wrong pin, a LEF
 statement that the parser does not know, a pin moved in the database, a partition abstract of
-another size, a pin table row off its pin, a Liberty view with a pin renamed, one without a slew
+another size, a pin table row off its pin, a Liberty view with a pin renamed, a hold view with a
+pin renamed, one without a slew
 limit, one that does not parse, a fast view with the slow delays, an SDC that sources a file, a
 port slack 0.5 ps off, an SDC line the resolver does not know, an unannotated net in flat timing,
 a view 38 ps optimistic against flat timing, a tool that exits with an error and one that runs
@@ -229,25 +232,37 @@ past its time-out.
 Limits of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views are not near enough to flat timing for every pin, so the ``views-CORNER`` checks fail and
-flat timing stays the reference for every path that crosses a partition edge. Two effects were
-found on the build that the hand-off was first run on (top run 16, slice run 11).
+``write_timing_model`` takes the derates off before it writes a view, and it gives each
+clock-to-output arc one table, from the late analysis. In ASAP7 the early analysis is faster even
+without derates, since a pin's capacitance has a range (``BUFx16f`` A: 2.09 to 2.71 fF). With the
+view alone, hold at the top reads the late path inside the partition. At ``u_cache/fill_data[244]``
+the launching register's clock pin is reached 25.9 ps earlier at SS (12.8 to 13.0 ps at FF) in the
+early analysis than the arc says, and with the top's 0.95 derate on the arc the view read 22.8 ps
+(SS) and 12.0 ps (FF) more hold slack than flat timing. Input hold checks are written without the
+derates as well, so at ``u_cache/attr_ret_valid`` the view asked 53.85 ps of hold at FF where flat
+timing, with both paths derated, asks 66.90 ps.
 
-``write_timing_model`` writes the setup and hold check of an input pin as a single value, taken at
-the input slew of its own session, which had no driver and no input edge on that first run. Where the top drives a partition input
-with a slow edge, the partition's first cells are slower than the view assumes, so the view reads
-more setup slack and less hold slack than flat timing. At ``u_cache/cons_view[6]`` the top's
-``INVx1`` gives 258 ps of slew at the slow corner, and the hold buffer behind the pin then takes
-161 ps, so the view reads 688.0 ps of setup slack where flat timing reads 586.3 ps. The views are
-now written with a 160 ps edge for setup and that edge as the pins' limit (see Timing views), which
-makes them pessimistic for setup wherever the top's edge is faster. A written cache view of the old
-layout moved its input setup checks by 27 to 97 ps at 320 ps against the views written with the
-driver. The hand-off has not been run again with the new views.
+Each level therefore also has a hold view (``flow/scripts/handoff_hold_view.tcl``), written in the
+same session as its timing view. Each clock-to-output table is moved by the early arrival less the
+late one, both without derates or loads, and each input hold check is replaced by the derated
+check. A parent reads it with ``read_liberty -min``. On the build of top run 16 the output pins'
+hold then lies within 5.0 ps below and 3.1 ps above flat timing at every corner, against up to
+44.2 ps above before.
 
-The clock-to-output arc of an output pin has one delay table for setup and hold. For hold it reads
-5% longer than the early path that flat timing takes inside the partition. At
-``u_cache/fill_data[244]`` the arc is 429.5 ps against 408.6 ps from the clock pin to the top's
-register flat, and the view reads 22.8 ps more hold slack.
+The read-back takes slack at a pin with clock reconvergence pessimism removal off, in both of its
+sessions (``flow/scripts/handoff_flat.tcl`` for the flat one). With removal on, the required time at
+a pin can carry the credit of another path to the same register: 41.3 ps at ``u_slice2/beat_valid``
+at FF, whose own worst path has none. The top's tree parts from the partitions' branches at the
+``clk`` port, so no path through a partition pin has a credit of its own.
+
+The ``views-CORNER`` checks still fail at input pins, always on the pessimistic side for hold,
+because each input's hold check is written at an ideal edge. For setup an input is written at a
+160 ps edge (see Timing views), so it is pessimistic where the top's edge is faster and optimistic
+where it is slower. On run 16's top 356 input pins had an edge over 160 ps at SS (``u_slice2/scan_in[2]``
+218 ps), which the views now forbid by their ``max_transition``. Input setup checks also lack the
+5% derate, which left up to 18.3 ps of optimism below the 160 ps edge on that build. Flat timing
+stays the reference for every path that crosses a partition edge. The sign-off run of the top reads
+the partitions through their timing views alone, without the hold views.
 
 Runs
 ----
@@ -276,6 +291,6 @@ so most port registers are untimed there in both sessions. The views are compare
 each failed with its reason: a cache partition LEF 0.216 um taller (lef-gds, lef-database and
 lef-top), its slow view without the pin ``lk_valid`` (liberty-slow), and its SPEF without the
 parasitics of one net (flat-slow, ``1 loaded nets without parasitics, first u_cache/_51617_/Y``).
-``make handoff-test`` passes its 16 cases in about 7 seconds. The hand-off has not been run on a
+``make handoff-test`` passes its 17 cases in about 8 seconds. The hand-off has not been run on a
 release build, and its files have been read only in OpenROAD, OpenSTA and KLayout.
 

@@ -29,14 +29,16 @@ handoff:
 	  BLOCK_LIBS_FAST="$(call handoff_block_libs,fast)"
 	$(MAKE) handoff-readback
 
-# one timing view a session, from the func SDC without drivers
+# one timing view and its hold view a session, from the func SDC without drivers
 define handoff_liberty
 	VIEW=$(1) BUILD=$(HANDOFF_WORK) VIEW_STAGE=6_final SDC=$(HANDOFF_VIEW_SDC) \
-	  $(OPENROAD) -no_init -exit flow/scripts/views.tcl > $(HANDOFF_WORK)/logs/views_$(1).log 2>&1 \
+	  $(OPENROAD) -no_init -exit flow/scripts/handoff_hold_view.tcl > $(HANDOFF_WORK)/logs/views_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/logs/views_$(1).log; exit 1; }
-	$(PYTHON) flow/py/view_limits.py $(HANDOFF_WORK)/views/$(TOP)_$(1).lib $(VIEW_INPUT_SLEW_PS) \
-	  $(call corner_libs,$(VIEW_CORNER_$(1)),$(VT_TAGS)) >> $(HANDOFF_WORK)/logs/views_$(1).log
-	cp $(HANDOFF_WORK)/views/$(TOP)_$(1).lib $(HANDOFF_DIR)/
+	for view in $(TOP)_$(1) $(TOP)_$(1)_hold; do \
+	  $(PYTHON) flow/py/view_limits.py $(HANDOFF_WORK)/views/$$view.lib $(VIEW_INPUT_SLEW_PS) \
+	    $(call corner_libs,$(VIEW_CORNER_$(1)),$(VT_TAGS)) >> $(HANDOFF_WORK)/logs/views_$(1).log || exit 1; \
+	  cp $(HANDOFF_WORK)/views/$$view.lib $(HANDOFF_DIR)/; \
+	done
 
 endef
 

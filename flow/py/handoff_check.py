@@ -184,7 +184,7 @@ def matched(boxes, others):
 
 def check_files(folder, level):
     names = [f"{level}.{kind}" for kind in ("gds", "lef", "v", "spef")]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names += [f"{level}_{corner}{kind}.lib" for corner in CORNERS for kind in ("", "_hold")]
     names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     names += [f"{level}_pins.tsv", f"{level}_pins_summary.txt"]
     missing = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
@@ -324,6 +324,12 @@ def check_liberty(session, level, corner, text, supplies=()):
     if not ports:
         raise Failed("the netlist has no port")
     faults = [f"port {name} is no pin of the view" for name in sorted(set(ports) - set(pins))]
+    if rows["hold_library"] != [[f"{level}_{corner}_hold"]]:
+        faults.append(f"hold view library {rows['hold_library']}, expected {level}_{corner}_hold")
+    hold_pins = {name: direction for name, direction in rows["hold_pin"]}
+    if hold_pins != pins:
+        differ = sorted(set(hold_pins.items()) ^ set(pins.items()))
+        faults.append(f"{len(differ)} pins differ between the view and its hold view, first {differ[0][0]}")
     faults += [f"pin {name} of the view is no port" for name in sorted(set(pins) - set(ports) - set(supplies))]
     faults += [f"{name} is {ports[name]} in the netlist, {pins[name]} in the view"
                for name in sorted(set(ports) & set(pins)) if ports[name] != pins[name]]
@@ -491,8 +497,8 @@ def flat_problems(log):
     return problems, warnings
 
 
-LIBERTY_ROWS = {"library": 1, "cells": 1, "cell": 1, "lib_pin": 2, "leaf_cells": 1, "port": 2, "sdc": 1,
-                "spef": 1, "slack": 4, "complete": 1}
+LIBERTY_ROWS = {"library": 1, "cells": 1, "cell": 1, "lib_pin": 2, "hold_library": 1, "hold_pin": 2, "leaf_cells": 1,
+                "port": 2, "sdc": 1, "spef": 1, "slack": 4, "complete": 1}
 FLAT_ROWS = {"corner": 1, "mode": 1, "liberty": 1, "netlist": 1, "leaf_cells": 1, "instance": 2, "spef": 2,
              "sdc": 1, "clocks": 1, "sram_derate": 1, "period": 1, "worst_slack_max": 1, "worst_slack_min": 1,
              "tns_max": 1, "tns_min": 1, "violations_max": 1, "violations_min": 1, "endpoints": 1,
@@ -601,10 +607,13 @@ def main():
                 view = folder / f"{level}_{corner}.lib"
                 texts[corner] = view.read_text()
                 loaded = list(libs[corner])
+                holds = []
                 if level == TOP:
                     loaded += [str(handoff / part / f"{part}_{corner}.lib") for part in PARTITIONS]
+                    holds = [str(handoff / part / f"{part}_{corner}_hold.lib") for part in PARTITIONS]
                 environment = {
                     "HANDOFF_LEVEL": level, "HANDOFF_VIEW": str(view), "HANDOFF_LIBS": " ".join(loaded),
+                    "HANDOFF_HOLD_LIBS": " ".join(holds), "HANDOFF_HOLD_VIEW": str(folder / f"{level}_{corner}_hold.lib"),
                     "HANDOFF_NETLIST": str(folder / f"{level}.v"),
                     "HANDOFF_SDCS": " ".join(str(folder / f"{level}_{mode}_{corner}.sdc")
                                              for mode in ("shift", "func")),
@@ -653,7 +662,7 @@ def main():
                     environment[f"FLAT_SPEF_{level.upper()}"] = str(handoff / level / f"{level}.spef")
                 log = out / "sta.log"
                 run_tool([args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
-                          str(REPO / "scripts" / "flat_timing.tcl")], log, args.timeout, environment)
+                          str(REPO / "flow" / "scripts" / "handoff_flat.tcl")], log, args.timeout, environment)
                 problems, warnings = flat_problems(log)
                 return check_flat(read_flat_run(out / "run.tsv"), problems, corner, warnings)
 

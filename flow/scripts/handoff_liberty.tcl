@@ -24,18 +24,28 @@ proc bits {names} {
   return [lsort -unique $kept]
 }
 
-# kit, SRAM and partition views of the corner, then the view under test
+# libraries that one read adds
+proc read_new {args} {
+  set before [lmap lib [get_libs *] {get_name $lib}]
+  read_liberty {*}$args
+  set added {}
+  foreach lib [get_libs *] {
+    if {[get_name $lib] ni $before} {
+      lappend added [get_name $lib]
+    }
+  }
+  return $added
+}
+
+# kit, SRAM and partition views of the corner, the partitions' hold views for
+# the early analysis, then the view under test
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-set before [lmap lib [get_libs *] {get_name $lib}]
-read_liberty $view
-set library {}
-foreach lib [get_libs *] {
-  if {[get_name $lib] ni $before} {
-    lappend library [get_name $lib]
-  }
+foreach lib [expr {[info exists ::env(HANDOFF_HOLD_LIBS)] ? $::env(HANDOFF_HOLD_LIBS) : {}}] {
+  read_liberty -min $lib
 }
+set library [read_new $view]
 record library $library
 set cells [get_lib_cells -quiet $library/*]
 record cells [llength $cells]
@@ -44,6 +54,15 @@ foreach cell $cells {
 }
 foreach pin [bits [lmap pin [get_lib_pins -quiet $library/$level/*] {get_name $pin}]] {
   record lib_pin $pin [get_property [get_lib_pins $library/$level/$pin] direction]
+}
+
+# its hold view
+if {[info exists ::env(HANDOFF_HOLD_VIEW)]} {
+  set hold [read_new -min $::env(HANDOFF_HOLD_VIEW)]
+  record hold_library $hold
+  foreach pin [bits [lmap pin [get_lib_pins -quiet $hold/$level/*] {get_name $pin}]] {
+    record hold_pin $pin [get_property [get_lib_pins $hold/$level/$pin] direction]
+  }
 }
 
 # the level's own netlist
@@ -60,8 +79,10 @@ foreach sdc $::env(HANDOFF_SDCS) {
   record sdc $sdc
 }
 
-# At the top, slack at each partition pin with the partitions as their views.
+# At the top, slack at each partition pin with the partitions as their views,
+# without clock reconvergence pessimism removal as in flow/scripts/handoff_flat.tcl.
 if {[info exists ::env(HANDOFF_SPEF)]} {
+  set sta_crpr_enabled 0
   read_spef $::env(HANDOFF_SPEF)
   record spef $::env(HANDOFF_SPEF)
   foreach inst [concat {*}[lmap cell $::env(HANDOFF_PARTITIONS) {get_cells -filter "ref_name == $cell"}]] {

@@ -224,10 +224,12 @@ class HandoffChecks(unittest.TestCase):
 
     # Liberty in OpenSTA
 
-    def liberty_session(self, view_text):
+    def liberty_session(self, view_text, hold_text=None):
         view = self.write("tiny_slow.lib", view_text)
+        hold = self.write("tiny_slow_hold.lib", (hold_text or view_text).replace("tiny_slow", "tiny_slow_hold", 1))
         environment = {
             "HANDOFF_LEVEL": "tiny", "HANDOFF_VIEW": str(view), "HANDOFF_LIBS": str(self.write("cells.lib", CELLS)),
+            "HANDOFF_HOLD_VIEW": str(hold),
             "HANDOFF_NETLIST": str(self.write("tiny.v", NETLIST)), "HANDOFF_SDCS": str(self.write("tiny.sdc", SDC)),
             "HANDOFF_OUT": str(self.folder / "liberty.tsv"), "HANDOFF_PARTITIONS": "",
         }
@@ -242,6 +244,11 @@ class HandoffChecks(unittest.TestCase):
         spoiled = VIEW.replace("pin (y) {", "pin (z) {")
         with self.assertRaisesRegex(check.Failed, r"port y is no pin of the view"):
             check.check_liberty(self.liberty_session(spoiled), "tiny", "slow", spoiled)
+
+    def test_liberty_hold_view(self):
+        spoiled = VIEW.replace("pin (y) {", "pin (z) {")
+        with self.assertRaisesRegex(check.Failed, r"2 pins differ between the view and its hold view, first y"):
+            check.check_liberty(self.liberty_session(VIEW, spoiled), "tiny", "slow", VIEW)
 
     def test_liberty_limit_missing(self):
         spoiled = VIEW.replace("      max_transition : 320;\n      capacitance : 1;\n    }\n    pin (clk)",
