@@ -753,6 +753,50 @@ relative to the pins. The SRAM origins must be placed on a multiple of 48 nm in 
 every 2.16 um) and on the M5 grid in x before detailed routing is tried again. That is a change to the
 floorplan stage.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 23cb9df, the last change to ``rtl/``. The runs since then called for
+changes to the flow only: synthesis keeps every register under its RTL name (abbcc36), the top's
+clock tree balances its groups of registers (1647d87), the ECO stage routes its repairs without the
+clock tree's non-default rules, takes in changed partition abstracts and pads early port registers
+(9d25ed4), its repairs swap thresholds and take branch pads out of late partition branches
+(5227fcd, 512aa40), and it buffers long nets left over the slew limit and gives registers fed by
+partition outputs more hold margin (d15700a). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Layout pictures
+---------------
+
+.. image:: ../runs/psu_slice_routed.png
+
+The routed slice partition, from run 11 (commit 9d25ed4): the three plane SRAMs along the north
+edge, with their pin edges facing the two channels between them.
+
+.. image:: ../runs/psu_cache_routed.png
+
+The routed cache partition after its ECO stage (commit 726c0c5): the four tag SRAMs at the centre,
+with their pin edges facing the channel between the columns.
+
+.. image:: ../runs/psu_top_run13_final.png
+
+The routed top level, run 13 (placement to global route at 7aa7eee, detailed route at 512aa40, ECO
+and finish at d15700a): the partitions as blocks and the top's cells in the spine between the slice
+rows, the west and east regions and the attribute strip above the cache. Its 4 route markers lie at
+the north-east corner of ``u_slice2``, where the west merge's dense block meets the slice.
+
+.. image:: ../runs/psu_top_run16_corner.png
+
+The north-east corner of ``u_slice2`` in run 16's final GDS (window 203.5 to 210.5 um by 110.5 to
+117.5 um, M2 blue, M3 green, M4 red, M5 orange, M6 magenta, vias white), drawn by
+``flow/py/gds_window.py`` with no marker left to frame: the slice's own wires at the lower left, its
+obstruction ending 1.08 um inside its east edge, and the top's wires in that strip and in the
+channel above. It was drawn by hand with ``$PYTHON_EXE flow/py/gds_window.py
+build/psu_top/6_final.gds psu_top 203.5 110.5 210.5 117.5 runs/psu_top_run16_corner.png
+build/psu_top/reports/5_4_corners_drc.rpt``. Run 15's picture of the same window, with its 2
+markers framed, is ``runs/psu_top_run15_corner.png``. From ab8611f the partitions' abstracts block
+their whole outline, so the top no longer routes in that strip.
+
 Open items
 ----------
 

@@ -57,6 +57,12 @@ stages.
   the same ``4_cts.odb``, sha256 compared with ``cmp``). The stage stamp was written by make in the
   clone (``grt.sha``), and the trial's ``5_1_grt.odb`` (sha256 ``3bd93f51...``), its log and reports
   were copied in beside it. The top's detailed route started at 01:32 UTC on 2026-12-27.
+* That detailed route went from 27,278 markers after its first iteration to 100 after its twelfth,
+  in 2 h 9 min. At 03:41 UTC, in its thirteenth, the kernel's out-of-memory handler ended it (19.2
+  GB resident), since two scratch sign-off runs of the cache partition's ``rtl`` check (15.6 GB
+  each) had been started beside it. The scratch runs were stopped, and the top's detailed route was
+  started again from its global route database at 03:47 UTC. Scratch runs now run with the highest
+  out-of-memory score, so that the flow's own runs are the last to be ended.
 
 Results
 -------

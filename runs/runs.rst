@@ -75,6 +75,7 @@ top sign-off run (run 16)      psu_top   signoff    +0.00854 0.000    +0.00396 n
 slice, clean build C1          psu_slice signoff    +0.0318  0.000    +0.0047  0          0      7,376      ed01080
 cache, clean build C1          psu_cache signoff    +0.0411  0.000    +0.0036  0          0      6,018      ed01080
 top global route, C1           psu_top   grt        -0.088   -2.012   -0.010   0          n/a    6,619      78c3103
+slice release run, C1          psu_slice signoff    +0.0318  0.000    +0.0047  0          0      7,376      127814e
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000

@@ -1,32 +1,32 @@
 name,figure,value
 psu_cache,bench_hit_latency_cycles,35
 psu_cache,bench_view_interval_cycles,3
-psu_cache,cell_area_um2,6018.43
+psu_cache,cell_area_um2,6017.46
 psu_cache,core_area_um2,11071
 psu_cache,die_area_um2,11530.2
 psu_cache,excepted_endpoints,0
 psu_cache,exceptions,2
-psu_cache,hold_slack_ns,0.003937
+psu_cache,hold_slack_ns,0.003556
 psu_cache,period_ns,1.176
-psu_cache,power_mw,22.0507
-psu_cache,setup_slack_ns,0.019192
+psu_cache,power_mw,22.0509
+psu_cache,setup_slack_ns,0.0411
 psu_cache,synth_cells,39501
 psu_cache,timed_endpoints,27208
-psu_cache,wire_length_um,247936
+psu_cache,wire_length_um,247873
 psu_slice,bench_hit_latency_cycles,35
 psu_slice,bench_view_interval_cycles,3
-psu_slice,cell_area_um2,7364.58
+psu_slice,cell_area_um2,7375.77
 psu_slice,core_area_um2,20195.6
 psu_slice,die_area_um2,20834.2
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,0.00083
+psu_slice,hold_slack_ns,0.004714
 psu_slice,period_ns,1.176
-psu_slice,power_mw,23.0244
-psu_slice,setup_slack_ns,0.025796
+psu_slice,power_mw,23.0228
+psu_slice,setup_slack_ns,0.031772
 psu_slice,synth_cells,41940
 psu_slice,timed_endpoints,34272
-psu_slice,wire_length_um,380347
+psu_slice,wire_length_um,381658
 psu_top,bench_hit_latency_cycles,35
 psu_top,bench_view_interval_cycles,3
 psu_top,cell_area_um2,6485.52
