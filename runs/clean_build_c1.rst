@@ -89,6 +89,25 @@ than before, the outline goal (``die_area_um2``: 20,834 um2 against at most 20,9
 lock``: LOCK PASS), since the clone has no lock beside it. The static drop of the earlier cache run
 is given for each rail.
 
+Record and release runs
+-----------------------
+
+On 2026-12-27 each partition was judged twice more on this build, from the clone at 78c3103 to
+127814e (no commit in between changed an input of the runs): once with ``--record``, whose figures
+are now those of ``runs/signoff.csv``, and once with ``--release``. Both ``--record`` runs ended
+SIGNOFF PASS with 27 checks passed and the record not compared. The slice's release run ended
+SIGNOFF PASS with 28 checks passed, the record among them (``runs/psu_slice_release_c1.txt``).
+
+The cache partition's first release run failed the ``rtl`` check: 446 of 4,138 registers' next
+states differed from the RTL, with 2,487 registers of the RTL and 2,456 of the netlist left without
+a partner (``u_lines.remaining[255][2]``, ``consume_to_line[0]``). The ``--record`` run before it
+had proved 6,619 of 6,619 registers, and the report of each run lists the same hashes for all 46
+inputs. A run of the ``rtl`` check alone with ``--seed 7`` passed (6 of 6 items, 831 s), and a second
+release run of the same inputs ended SIGNOFF PASS with 28 checks passed
+(``runs/psu_cache_release_c1.txt``). The failure was not seen again and its cause is not known; it
+is listed here as a weakness of that check, since a release verdict on this partition depended on
+which run was taken.
+
 Stage times
 -----------
 

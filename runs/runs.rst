@@ -76,6 +76,7 @@ slice, clean build C1          psu_slice signoff    +0.0318  0.000    +0.0047  0
 cache, clean build C1          psu_cache signoff    +0.0411  0.000    +0.0036  0          0      6,018      ed01080
 top global route, C1           psu_top   grt        -0.088   -2.012   -0.010   0          n/a    6,619      78c3103
 slice release run, C1          psu_slice signoff    +0.0318  0.000    +0.0047  0          0      7,376      127814e
+cache release run, C1          psu_cache signoff    +0.0411  0.000    +0.0036  0          0      6,018      b83efe4
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000

@@ -17,7 +17,7 @@ regions and the attribute strip above the cache.
 
 The design is **not signed off**, and release 1.0 has not been made. Clean build C1
 (`runs/clean_build_c1.rst`) rebuilds every level from a fresh clone into an empty build folder.
-Both of its partitions pass sign-off, and the slice also passes the release bars. The top of that
+Both of its partitions pass sign-off, the release bars included. The top of that
 build is in its detailed route, and has no sign-off run yet. The top's last full sign-off run is
 run 16 (e5c67a8), which was open on the static drop alone; the grid has since been widened.
 
@@ -35,14 +35,14 @@ run 16 (e5c67a8), which was open on the static drop alone; the grid has since be
 | Cells | 25,000, 19,000 and 10,000 estimated | 50,334 slice, 42,364 cache, 29,872 top routed | C1 partitions, top run 16 |
 | Static drop | 1% a partition, 2% the top | 0.528% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C1 partitions, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
 | Spine routing | no global route overflow | 0 overflow | C1 top global route (78c3103) |
-| Sign-off | SIGNOFF PASS at every level | slice PASS (release bars too), cache PASS, top OPEN on the drop (run 16) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS and cache PASS, both with the release bars (C1); top OPEN on the drop (run 16) | `signoff run` |
 
 What is still open:
 
 - The top of build C1 from its detailed route on, its sign-off run, flat timing, scan shift,
   four-state and latency checks, and its hand-off views.
-- The cache partition's release run failed once on the `rtl` check, with the same inputs that
-  passed it in two ordinary runs.
+- The cache partition's first release run failed the `rtl` check, and a second run of the same
+  inputs passed it. The cause of that failure is not known (`runs/clean_build_c1.rst`).
 - The partition timing views read hold at their pins better than flat timing does, so flat timing
   stays the reference for crossing paths (`doc/integration.rst`, Limits of the timing views).
 
