@@ -63,6 +63,12 @@ stages.
   each) had been started beside it. The scratch runs were stopped, and the top's detailed route was
   started again from its global route database at 03:47 UTC. Scratch runs now run with the highest
   out-of-memory score, so that the flow's own runs are the last to be ended.
+* The second detailed route gave the same marker counts as the first, iteration for iteration
+  (27,278, 9,529, 8,291, 2,156, 1,225, 979, 873, 727, 643, 459, 196, 113 and 100 after its
+  thirteenth iteration, at 05:54 UTC). The router then started a guides-tiles iteration, in which
+  one worker's maze search ran on one thread (a backtrace showed ``FlexGridGraph::search`` under
+  ``FlexDRWorker::routeNet``) while the other eleven threads waited. Run 16's detailed route had
+  its first such iteration at its fifteenth, at 99 markers, and it took 7 minutes.
 
 Results
 -------
