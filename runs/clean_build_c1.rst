@@ -3,8 +3,9 @@ Clean build C1
 
 Clean build C1 rebuilds every level from a fresh clone into an empty build folder
 (``/var/cache/balsam-psu/clean``), at each level's pinned thread count (slice 8, cache 4, top 12).
-It is the build that the closure work is judged on. Its partitions are complete and signed off. Its top
-stopped twice in its global route stage with GRT-0229 and has not been routed.
+It is the build that the closure work is judged on. Its partitions are complete and signed off,
+the release bars included. Its top passed its global route stage at 78c3103 and has not finished
+its detailed route.
 
 The build was not one ``make signoff`` command. It was run level by level with the same make targets,
 because faults were found and fixed during it. The stamps of every finished stage match the
@@ -68,7 +69,11 @@ stages.
   thirteenth iteration, at 05:54 UTC). The router then started a guides-tiles iteration, in which
   one worker's maze search ran on one thread (a backtrace showed ``FlexGridGraph::search`` under
   ``FlexDRWorker::routeNet``) while the other eleven threads waited. Run 16's detailed route had
-  its first such iteration at its fifteenth, at 99 markers, and it took 7 minutes.
+  its first such iteration at its fifteenth, at 99 markers, and it took 7 minutes. Here the
+  iteration took 50 minutes and left 87 markers. The next two took a few minutes each (73 after
+  the fourteenth, 55 halfway through the fifteenth at 07:08 UTC). The session ended there, with the
+  route still running, so the top has no detailed route database yet; the build folder keeps the
+  global route stage, whose stamp matches the committed scripts.
 
 Results
 -------
@@ -129,7 +134,7 @@ the cache) and the four-state check. The sign-off excerpts are ``runs/psu_slice_
 Not run yet
 -----------
 
-The top from its global route stage on, its sign-off run, flat timing, the top's scan shift,
+The top from its detailed route on, its sign-off run, flat timing, the top's scan shift,
 four-state and latency checks, and ``make handoff`` of the top on this build. The top's stages up to
 its clock tree took 15 minutes (27,369 cells placed with no setup miss on estimates, 30,735 after the
 tree with setup +0.002 ns and hold -0.001 ns at FF), and each attempt of the global route stage about

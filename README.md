@@ -18,7 +18,8 @@ regions and the attribute strip above the cache.
 The design is **not signed off**, and release 1.0 has not been made. Clean build C1
 (`runs/clean_build_c1.rst`) rebuilds every level from a fresh clone into an empty build folder.
 Both of its partitions pass sign-off, the release bars included. The top of that
-build is in its detailed route, and has no sign-off run yet. The top's last full sign-off run is
+build passed its global route stage but has not finished its detailed route, so it has no
+sign-off run yet. The top's last full sign-off run is
 run 16 (e5c67a8), which was open on the static drop alone; the grid has since been widened.
 
 | Target | Specification | Measured | Run |
