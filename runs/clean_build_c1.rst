@@ -4,8 +4,8 @@ Clean build C1
 Clean build C1 rebuilds every level from a fresh clone into an empty build folder
 (``/var/cache/balsam-psu/clean``), at each level's pinned thread count (slice 8, cache 4, top 12).
 It is the build that the closure work is judged on. Its partitions are complete and signed off,
-the release bars included. Its top passed its global route stage at 78c3103 and has not finished
-its detailed route.
+the release bars included. Its top passed its global route stage at 78c3103 and its detailed route
+(20 markers), and its ECO stage's route did not converge, so the top has no final layout.
 
 The build was not one ``make signoff`` command. It was run level by level with the same make targets,
 because faults were found and fixed during it. The stamps of every finished stage match the
@@ -72,8 +72,36 @@ stages.
   its first such iteration at its fifteenth, at 99 markers, and it took 7 minutes. Here the
   iteration took 50 minutes and left 87 markers. The next two took a few minutes each (73 after
   the fourteenth, 55 halfway through the fifteenth at 07:08 UTC). The session ended there, with the
-  route still running, so the top has no detailed route database yet; the build folder keeps the
-  global route stage, whose stamp matches the committed scripts.
+  route still running.
+* The third detailed route, from the same global route database at 07:23 UTC with nothing else on
+  the machine, gave the same counts again up to its twelfth iteration (100 markers at 09:20 UTC).
+  Its first guides-tiles iteration took 36 minutes (87 markers), and its last eight went 73, 55, 55,
+  372, 25 and 20 markers, the limit of 20 iterations (``DRT_END_ITERATION``), at 10:54 UTC: 3 h 31 min
+  in all. The 20 markers (7 shorts, 11 spacing, one cut short and one end-of-line keep-out, on M2 to
+  M6) lie in the spine: 13 within 5 um north of ``u_slice2``'s north-east corner (207.95, 114.48),
+  where the west merge's ``u_buffer1`` meets the slice's obstruction, 4 further north on the same
+  side (196.9 to 207.7 um by 127.5 to 143.1 um), and 3 of the cache partition's 6 to 10 um below its
+  south edge (229.3 to 234.7 um by 146.0 to 149.6 um).
+  So the detailed route does not end with no marker, which item 2 of the closure work asks; the ECO
+  stage routes them again.
+* The ECO stage started at 10:55 UTC. On the detailed route's extraction it read setup -0.159 ns at SS
+  (TNS -3.543 ns), hold -0.036 ns at SS and -0.033 ns at FF, and 7 pins over max slew, against
+  -0.045 ns, +0.005 ns, -0.004 ns and 21 pins on run 16. Four of the seven were ``SE`` pins of
+  ``spine_west_data`` registers in the spine (``spine_west_data[219]``: 580.6 ps against 320 ps),
+  fed by a ``scan_en`` tree buffer at (273.9, 264.2) um, north of the cache partition, whose net
+  reaches loads 120 um to the south. The stage's repairs were within its plan: 7 slew buffers,
+  setup repair by sizing and threshold swaps from -158.7 ps to +40.6 ps on its estimates (43 cells
+  resized, 2 cloned, 4 pin swaps), and 161 hold buffers, from -35.9 ps (``scan_in[42]`` into
+  ``spine_west_data[48]/SI``, whose clock arrives 64 ps after the port's reference at FF) to
+  +5.1 ps. The stage counted 158 cells more in all, and 209 nets were to be routed again, against 104 and 179 on
+  run 16. Two ``SE`` pins had lost their access points (DRT-1231); the stage removed the wires of
+  their two ``scan_en`` nets and started the route again, as it is written to, for the first time on
+  the top.
+* The ECO's detailed route did not converge: 4,204 markers after its first iteration, 2,210, 2,066,
+  1,921, then 1,897 to 1,864 over its fifth to sixteenth iterations, against 3,047, 398, 234 and 85
+  after the first four on run 16, whose route ended at 4. With 24 iterations left at about 5 minutes
+  each, it was stopped at 12:13 UTC, and its log kept. The route wrote no marker report before it
+  was stopped, so where the markers lie is not known from this run.
 
 Results
 -------
@@ -134,9 +162,12 @@ the cache) and the four-state check. The sign-off excerpts are ``runs/psu_slice_
 Not run yet
 -----------
 
-The top from its detailed route on, its sign-off run, flat timing, the top's scan shift,
-four-state and latency checks, and ``make handoff`` of the top on this build. The top's stages up to
-its clock tree took 15 minutes (27,369 cells placed with no setup miss on estimates, 30,735 after the
-tree with setup +0.002 ns and hold -0.001 ns at FF), and each attempt of the global route stage about
-40 minutes to the fault. ``make handoff-level`` of both partitions ran on this build, and each of
-their 12 constraint files gave the project SDC's port slacks within 0.01 ps.
+The top from its ECO stage on, its sign-off run, flat timing, the top's scan shift, four-state and
+latency checks, and ``make handoff`` of the top on this build. The top's stages up to its clock tree
+took 15 minutes (27,369 cells placed with no setup miss on estimates, 30,735 after the tree with setup
++0.002 ns and hold -0.001 ns at FF), each attempt of the global route stage about 40 minutes, and
+its third detailed route 3 h 31 min. In ``runs/clean_build_c1_times.txt`` the top's global route
+row is the copy of the trial's database (01:31 UTC), and its detailed route row runs from there to
+the end of the third detailed route, across the two stopped ones. ``make handoff-level`` of both
+partitions ran on this build, and each of their 12 constraint files gave the project SDC's port
+slacks within 0.01 ps.

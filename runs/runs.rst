@@ -77,6 +77,7 @@ cache, clean build C1          psu_cache signoff    +0.0411  0.000    +0.0036  0
 top global route, C1           psu_top   grt        -0.088   -2.012   -0.010   0          n/a    6,619      78c3103
 slice release run, C1          psu_slice signoff    +0.0318  0.000    +0.0047  0          0      7,376      127814e
 cache release run, C1          psu_cache signoff    +0.0411  0.000    +0.0036  0          0      6,018      b83efe4
+top detailed route, C1         psu_top   route      -0.159   -3.543   -0.033   0          20     6,619      78c3103
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -355,3 +356,11 @@ tree in 15 minutes, and its global route stage stopped twice in the setup repair
 route with GRT-0229 at gcell 280, 268 of the spine, with the clock nets' non-default rules on
 (``psu_top_grt_c1_first.txt``) and off (``psu_top_grt_c1_second.txt``), after a first route with no
 overflow that needed 175 extra iterations.
+
+The top of build C1 then took its global route stage with ``GRT_SETUP_MARGIN`` = -100 ps (78c3103),
+with no setup move and no fault, and its detailed route went from 27,278 markers to 20 in its 20
+iterations (3 h 31 min in the third run; the first was ended by the out-of-memory handler and the
+second by the end of a session). Its ECO stage read setup -0.159 ns at SS and hold -0.033 ns at FF on
+the routed extraction, inserted 7 slew buffers, 161 hold buffers and 2 clones (158 cells more in all), and its route stayed between
+1,897 and 1,864 markers from its fifth to its sixteenth iteration, so it was stopped
+(``clean_build_c1.rst``).

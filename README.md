@@ -18,8 +18,8 @@ regions and the attribute strip above the cache.
 The design is **not signed off**, and release 1.0 has not been made. Clean build C1
 (`runs/clean_build_c1.rst`) rebuilds every level from a fresh clone into an empty build folder.
 Both of its partitions pass sign-off, the release bars included. The top of that
-build passed its global route stage but has not finished its detailed route, so it has no
-sign-off run yet. The top's last full sign-off run is
+build ended its detailed route with 20 markers, and the route of its ECO stage did not converge
+(about 1,870 markers after 16 iterations), so the top has no final layout and no sign-off run yet. The top's last full sign-off run is
 run 16 (e5c67a8), which was open on the static drop alone; the grid has since been widened.
 
 | Target | Specification | Measured | Run |
@@ -40,8 +40,9 @@ run 16 (e5c67a8), which was open on the static drop alone; the grid has since be
 
 What is still open:
 
-- The top of build C1 from its detailed route on, its sign-off run, flat timing, scan shift,
-  four-state and latency checks, and its hand-off views.
+- The top of build C1 from its ECO stage on, its sign-off run, flat timing, scan shift,
+  four-state and latency checks, and its hand-off views. Its detailed route and ECO route do not
+  yet end with no marker (`runs/clean_build_c1.rst`).
 - The cache partition's first release run failed the `rtl` check, and a second run of the same
   inputs passed it. The cause of that failure is not known (`runs/clean_build_c1.rst`).
 - The partition timing views read hold at their pins better than flat timing does, so flat timing
