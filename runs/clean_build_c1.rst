@@ -101,7 +101,26 @@ stages.
   1,921, then 1,897 to 1,864 over its fifth to sixteenth iterations, against 3,047, 398, 234 and 85
   after the first four on run 16, whose route ended at 4. With 24 iterations left at about 5 minutes
   each, it was stopped at 12:13 UTC, and its log kept. The route wrote no marker report before it
-  was stopped, so where the markers lie is not known from this run.
+  was stopped.
+* To see where the markers lie, the ECO stage was run again on a scratch copy of the top's folder
+  with ``ECO_DRT_END_ITERATION`` = 3 on make's command line (12 threads, from 12:14 UTC). Its repairs
+  and counts were the same (4,204 and 2,210), and its report after three iterations held 1,921
+  markers: 998 shorts, 593 end-of-line keep-outs, 136 spacing and 194 others, 620 on M2, 472 on M4,
+  374 on M3 and 342 on M5 and M6. They lie in the west half of the spine, most between 150 and
+  220 um east and 110 and 160 um north (156 in the 10 um square at 210, 140 um and 146 at 200,
+  110 um), round the west merge and the final merge's west buffer, with smaller groups near the west
+  edge (0 to 50 um) and at 440 to 460 um by 120 to 140 um. The nets named most often are the
+  branches of two buffer trees on the worst setup path (``_03211__tree1_3_net`` in 91 markers,
+  ``_03211_`` 85, ``_03221__tree1_0_net`` 50), the supply nets (130), ``scan_en`` tree branches
+  and the merge buffers' data nets. The scratch run was stopped after that report, before it wrote
+  a database, so which of those nets' drivers the setup repair had resized was not read.
+* Reading of the cause, not yet tested: run 16's ECO repaired setup from -0.045 ns by threshold
+  swaps alone (108 cells), which keep each cell's footprint and wires. Here, with no setup move at
+  global route (``GRT_SETUP_MARGIN``), the ECO started from -0.159 ns and sized 18 cells up; every
+  net of a cell whose footprint changes is routed again, and the nets of the worst path are the
+  high-fanout tree branches of the crowded west spine. With the 161 hold buffers beside them, the
+  route has no room there. The setup repair that the global route stage no longer makes has moved
+  into the routed database, where the spine cannot absorb it.
 
 Results
 -------
