@@ -48,3 +48,14 @@ REPAIR_TNS = 5
 # ECO on the routed database, on extracted wires: the global route estimate
 # left -0.032 ns of setup at the slow corner
 ECO_REPAIR = 1
+# The ECO's detailed route of clean build C2 stood at 87 markers from its
+# third iteration to its 60th, 61 of them among the line-state read
+# multiplexers east of the way 1 tag SRAM, and a round that routed the nets
+# at the markers again from the same guides ended at the same 87. The ECO
+# stage therefore stops after 16 iterations with no such rounds, and the
+# nets at its markers get new guides over their pins' box (flow/py/corners.py).
+ECO_DRT_END_ITERATION = 16
+ECO_RIP_ROUNDS = 0
+ECO_CORNER_ROUNDS = 2
+ECO_CORNER_REGUIDE_ROUND = 1
+ECO_CORNER_REGUIDE_MARGIN = 2
