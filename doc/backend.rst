@@ -775,7 +775,7 @@ edge, with their pin edges facing the two channels between them.
 
 .. image:: ../runs/psu_cache_routed.png
 
-The routed cache partition after its ECO stage (commit 726c0c5): the four tag SRAMs at the centre,
+The final cache partition of clean build C2 (commit 782c2c7): the four tag SRAMs at the centre,
 with their pin edges facing the channel between the columns.
 
 .. image:: ../runs/psu_top_run13_final.png

@@ -191,3 +191,13 @@ bumps: $(BUILD)/2_floorplan.odb
 	PYTHONPATH=flow/py $(OPENROAD) -python -exit flow/py/bumps.py $< $(BUMP_FILE) > $(BUILD)/logs/bumps.log 2>&1
 	grep "^bumps:" $(BUILD)/logs/bumps.log
 .PHONY: bumps
+
+# Global route probe of the clock tree database (flow/scripts/grt_probe.tcl):
+# the router's congestion table, its overflowing edges, and the usage and
+# capacity it gives each layer over each hardened block. It writes no database.
+GRT_PROBE_ITERATIONS ?= 2
+GRT_PROBE_CORE ?= 0
+grt-probe: $(BUILD)/4_cts.odb
+	$(OPENROAD) -no_init -exit flow/scripts/grt_probe.tcl > $(BUILD)/logs/grt_probe_core$(GRT_PROBE_CORE).log 2>&1
+	grep -E "^probe:|^M[0-9]|^Total" $(BUILD)/logs/grt_probe_core$(GRT_PROBE_CORE).log
+.PHONY: grt-probe

@@ -9,8 +9,8 @@ top 12). The partitions were started together with ``make partition-psu_slice`` 
 partition-psu_cache`` at 20:05 UTC, from a working tree whose flow inputs equal those of 8cfeb51.
 The commits after it change only documents, the testbench and records.
 
-The slice is complete and passes sign-off. The cache partition routed with no marker, and its ECO
-stage's route did not end with none. The top has not been started.
+Both partitions are complete and pass sign-off. The top has been placed and its clock tree built
+from their final views, and it has not been routed.
 
 Slice
 -----
@@ -71,8 +71,77 @@ and y 20 to 60 um, just east of the tag SRAM of way 1 (x 56.8 to 62.3 um, y 38.9
 the routed database holds 3,247 cells at 61% of the window's area. The nets most often named are VSS
 (17), ``net6403`` (15), ``_28039_`` (13) and ``_28035_`` (10), and the last two are select nets of
 ``AO32x1`` multiplexers. The stage's first rip round removed the wires of the 67 nets at the markers
-and routed them again, and ended with the same 87 markers (``route: 87 violations after round 1``).
-Its second round was running when the session ended, so the ECO stage has no result.
+and routed them again from the same guides, and ended with the same 87 markers (``route: 87
+violations after round 1``). Its second round was running when that session ended.
+
+The ECO stage was then run again from the routed database with new settings (782c2c7): its detailed
+route ends after 16 iterations, it makes no rip round, and the corner stage (``flow/py/corners.py``)
+gives the nets at the ECO's markers new guides over the box of their pins, widened by two gcells, and
+routes them again. The ECO stage's repairs and route were the same as before, iteration for
+iteration (507 threshold swaps, 25 cells added, 41 nets, DRT-1231 on the same pin, then 87 markers),
+and on its own extraction it read setup +0.040 ns at SS and hold +0.005 ns at FF. The corner stage's
+first round replaced the guides of the 67 nets, and its route went 1,275, 53, 16 and 0 markers, so no
+second round ran. The final database reads setup +0.041 ns at SS and hold +0.004 ns at FF in the
+flow's report, with 42,582 cells.
+
+The sign-off run (``--record``, ``-j 4``, 35 minutes) ended SIGNOFF PASS with 28 checks passed
+(``psu_cache_signoff_c2.txt``): setup +0.0406 ns, hold +0.0044 ns, power 22.87 mW, and the ``rtl``
+check passed on the netlist with RTL register names. The figures of ``runs/signoff.csv`` for the cache
+are now this run's. The own checks passed (``psu_cache_checks_c2.txt``): 1.00% SLVT, 57.3%
+utilization, every one of the 8 chains shifted (825 or 826 flops), and the four-state check.
+``psu_cache_routed.png`` is the final database of this build.
+
+The ``rtl`` check was then run twice more on the same netlist with other draws, ``signoff run
+signoff/psu_cache.toml --only rtl --seed 1`` and ``--seed 2`` (``-j 2`` each, side by side, 16.6
+minutes each; ``psu_cache_rtl_seeds_c2.txt``). Both passed, as the ``--record`` run had, with the same
+items: the port bits, 321 of 321 outputs, 6,602 of 6,602 registers' next states, clocks and resets,
+and 120 of 120 macro inputs proved equal to the RTL. Each run notes that it compared with ``scan_en``
+at 0 only and did not compare the eight ``scan_out`` outputs. With the registers under their RTL
+names, every register has its partner, where the C1 netlist left about 2,500 on each side without
+one.
+
+Top
+---
+
+The top was started at 04:10 UTC from both partitions' final views (``make`` of the outline, then
+``make pin-tables`` and ``make cts``, 12 threads). The outline is 552.096 x 271.350 um (149,812 um2),
+within the goal of 150,300 um2 (149,811 um2 on C1). The pin table, written again for the
+51 scan chains (8bee8fb), adds ``scan_in[48:50]`` and ``scan_out[48:50]`` and moves no other pin.
+The placed top has 37,974 cells and +0.002 ns of setup at SS with ideal clocks. Its clock tree
+stage ended at 04:54 UTC with 42,973 cells, 3,208 hold buffers, setup -0.042 ns at SS, hold -0.022
+ns at FF and 0.107 ns of skew at SS. Its global route stage was not started: the first global route
+of the top needs hours on this machine (below), and no stage that starts after about 05:00 UTC can
+end within the session.
+
+**First global route.** Before the partitions were finished, a scratch copy of the top was laid out
+to its clock tree (8 threads) with views of the cache partition written from the cache's routed
+database before its ECO stage. That database's abstract is byte for byte the final one, and only the
+timing views differ. The scratch top's first global route of its global route stage had run 41
+extra iterations against overflow, taken the non-default rule off 9 clock nets (GRT-0273), and run
+23 more, when it was stopped after 96 minutes. A second scratch copy of the same clock tree
+database, with ``GRT_SETUP_MARGIN`` = 0 (4 threads), had run 80 extra iterations after 132 minutes
+and was still in its first route at the end of the session. So whether the setup repair stops with
+GRT-0229 on C2, as it did twice on C1, is not yet known.
+
+To find where the overflow lies, the real top's clock tree database was routed globally by ``make
+grt-probe`` (``flow/scripts/grt_probe.tcl``, on a copy of the database, 2 threads), with the stage's
+layers (signal M2 to M7, clock M6 and M7), its 0.05 adjustment and 2 congestion iterations, in about
+3 minutes (``psu_top_grt_probe_c2.txt``). It ended with 7,919 of overflow: M7 3,303, M6 2,176, M3
+1,709, M5 385, M2 235 and M4 111. Its congestion report holds 2,431 edges. Most of the vertical
+overflow is 11 nets that cross the cache partition between the spine and the top's cells north of it
+(the attribute strip and ``scan_en`` tree buffers there, for instance ``attr_credit``), each on M3
+over 189 gcells of no capacity, which is the cache's whole height. The horizontal overflow lies in
+the spine, most around the west merge (x 200 to 220 um, y 100 to 160 um).
+
+The probe reads the global router's gcell grid at the centre of each partition: usage equals
+capacity on every layer from M2 to M7, M7 included, although the partitions' abstracts obstruct M1
+to M6 only and the top's M7 straps cover 10.1% of the cache. With the five partition masters typed
+CORE instead of BLOCK for the probe's session (``GRT_PROBE_CORE=1``), M7 over the slices holds 1 of
+9 tracks in use and over the cache 6 of 9, M7's resources rise from 1,167,559 to 3,207,465, and the
+overflow falls to 5,800 (M7 2,806, M6 2,761, M2 154, M4 79, none on M3 and M5). So the global router
+blocks the layer above a hardened block's top obstruction; its code for this was not read. The
+overflow that is left lies on M6 and M7. Neither finding has been turned into a flow change, and
+the probe was not taken through the detailed route.
 
 Stage times
 -----------
@@ -84,6 +153,5 @@ iteration about 2.5 times slower.
 Not run yet
 -----------
 
-The cache partition from its ECO stage's result on, its sign-off runs and the repeated ``rtl`` checks
-with other seeds, the top from synthesis on (only its synthesis was run: 31,503 cells and 15,493
-registers), and every release run.
+The top from its global route stage on, its sign-off run, flat timing and the top's own checks,
+and the release runs of the top.

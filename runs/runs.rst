@@ -80,6 +80,7 @@ cache release run, C1          psu_cache signoff    +0.0411  0.000    +0.0036  0
 top detailed route, C1         psu_top   route      -0.159   -3.543   -0.033   0          20     6,619      78c3103
 slice, clean build C2          psu_slice signoff    +0.0284  0.000    +0.0043  0          0      7,411      8cfeb51
 cache ECO, clean build C2      psu_cache eco        n/a      n/a      n/a      n/a        87     n/a        8cfeb51
+cache, clean build C2          psu_cache signoff    +0.0406  0.000    +0.0044  0          0      6,047      782c2c7
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000
@@ -371,3 +372,8 @@ Clean build C2 (``clean_build_c2.rst``) lays out every level again after the six
 (8cfeb51, ``beat_link_rate.rst``). Its slice passes sign-off with 28 checks
 (``psu_slice_signoff_c2.txt``). The cache partition's ECO route stopped on a pin with no access
 point, and after the retry its route stood at 87 markers from the third to the sixtieth iteration.
+With one corner round that gives the nets at the markers new guides over their pins' box (782c2c7)
+it routed to no marker, and the cache passes sign-off with 28 checks (``psu_cache_signoff_c2.txt``);
+its ``rtl`` check passed again with two other seeds (``psu_cache_rtl_seeds_c2.txt``). The top was
+placed and given its clock tree; a probe of its first global route (``psu_top_grt_probe_c2.txt``)
+shows the global router blocking M7 over the partitions.

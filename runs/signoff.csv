@@ -1,18 +1,18 @@
 name,figure,value
 psu_cache,bench_hit_latency_cycles,35
-psu_cache,bench_view_interval_cycles,3
-psu_cache,cell_area_um2,6017.46
-psu_cache,core_area_um2,11071
-psu_cache,die_area_um2,11530.2
+psu_cache,bench_view_interval_cycles,4.039
+psu_cache,cell_area_um2,6047.48
+psu_cache,core_area_um2,11088.1
+psu_cache,die_area_um2,11547.7
 psu_cache,excepted_endpoints,0
 psu_cache,exceptions,2
-psu_cache,hold_slack_ns,0.003556
+psu_cache,hold_slack_ns,0.004443
 psu_cache,period_ns,1.176
-psu_cache,power_mw,22.0509
-psu_cache,setup_slack_ns,0.0411
-psu_cache,synth_cells,39501
-psu_cache,timed_endpoints,27208
-psu_cache,wire_length_um,247873
+psu_cache,power_mw,22.8662
+psu_cache,setup_slack_ns,0.040619
+psu_cache,synth_cells,39734
+psu_cache,timed_endpoints,27328
+psu_cache,wire_length_um,249649
 psu_slice,bench_hit_latency_cycles,35
 psu_slice,bench_view_interval_cycles,4.039
 psu_slice,cell_area_um2,7411.47

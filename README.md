@@ -18,35 +18,37 @@ regions and the attribute strip above the cache.
 The design is **not signed off**, and release 1.0 has not been made. The beat link between each slice
 and the top now has six credits (8cfeb51), so that orders naming one slice for several views in a row
 keep the output rate (`runs/beat_link_rate.rst`). That change reaches the RTL of the slice and the top.
-Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Its slice passes sign-off,
-its cache partition's ECO route has not ended with no marker, and its top has not been laid out.
-Figures marked C1 are of clean build C1 (`runs/clean_build_c1.rst`), made from the RTL before that
-change, whose partitions passed sign-off with the release bars and whose top has no final layout.
+Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Both its partitions pass
+sign-off, and its top has been placed and given its clock tree but not routed. Figures marked C1 are
+of clean build C1 (`runs/clean_build_c1.rst`), made from the RTL before that change, whose partitions
+passed sign-off with the release bars and whose top has no final layout.
 The top's last full sign-off run is run 16 (e5c67a8), which was open on the static drop alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup +0.0284 ns slice, +0.0411 ns cache, +0.00854 ns top; hold at FF +0.0043 ns, +0.0036 ns, +0.00396 ns | C2 slice (8cfeb51), C1 cache (ed01080), top run 16 (e5c67a8) |
+| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup +0.0284 ns slice, +0.0406 ns cache, +0.00854 ns top; hold at FF +0.0043 ns, +0.0044 ns, +0.00396 ns | C2 slice (8cfeb51), C2 cache (782c2c7), top run 16 (e5c67a8) |
 | Flat timing | every partition crossing within its budget | setup +0.0085 ns, hold +0.0011 ns at FF, both levels flat | run 16 (`runs/flat_timing_run16.txt`) |
 | Throughput | one primitive-view per 3 cycles on hits | 3.000 cycles in the four held windows (slices in turn, one slice twice in a row, the views of a primitive together); **4.039** with random IDs and 3.723 with a tile's ascending IDs, a listed miss | testbench `workload` windows, sign-off bench figure (worst window) |
 | Hit latency | at most 48 cycles | 35 cycles on the RTL and on run 16's final netlists | sign-off bench figure, `make latency-netlist` (e5c67a8) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | sign-off coverage check (b8c032e) |
-| SLVT share | at most 25% at every level | 0.31% slice, 0.30% cache, 0.20% top | C2 slice, C1 cache, top run 16 |
-| Utilization | 54% slice, 52% cache at the start | 53.9% and 51.9%, final 60.1% and 57.1% | floorplan, C2 slice and C1 cache layout checks |
+| SLVT share | at most 25% at every level | 0.31% slice, 1.00% cache, 0.20% top | C2 slice, C2 cache, top run 16 |
+| Utilization | 54% slice, 52% cache at the start | 53.9% and 52.0%, final 60.1% and 57.3% | floorplan, C2 slice and C2 cache layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
-| Outline | about twice as wide as tall; 20,900, 11,570 and 150,300 um2 | 552.1 x 271.4 um (2.03); 20,865, 11,530 and 149,811 um2 | sign-off goals (C2 slice, C1 cache), floorplan (top of C1) |
-| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,364 cache, 29,872 top routed; the top now synthesizes to 31,503 | C2 slice, C1 cache, top run 16 |
-| Static drop | 1% a partition, 2% the top | 0.577% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C2 slice, C1 cache, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
+| Outline | about twice as wide as tall; 20,900, 11,570 and 150,300 um2 | 552.1 x 271.4 um (2.03); 20,865, 11,548 and 149,812 um2 | sign-off goals (C2 slice, C2 cache), floorplan (top of C2) |
+| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to 31,503 and has 42,973 after its clock tree | C2 slice, C2 cache, top run 16, C2 top clock tree |
+| Static drop | 1% a partition, 2% the top | 0.577% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C2 slice, C2 cache, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
 | Spine routing | no global route overflow | 0 overflow | C1 top global route (78c3103) |
-| Sign-off | SIGNOFF PASS at every level | slice PASS (C2); cache PASS with the release bars (C1); top OPEN on the drop (run 16) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS (C2); cache PASS (C2); top OPEN on the drop (run 16) | `signoff run` |
 
 What is still open:
 
-- The cache partition and the top of build C2, the top's sign-off run, flat timing, scan shift,
-  four-state and latency checks and hand-off views, and every release run. The cache's ECO route
-  stood at 87 markers after a pin lost its access point (`runs/clean_build_c2.rst`). On the
-  earlier RTL the top's detailed route and ECO route did not end with no marker
-  (`runs/clean_build_c1.rst`).
+- The top of build C2 from its global route stage on, the top's sign-off run, flat timing, scan
+  shift, four-state and latency checks and hand-off views, and the top's release run. Its first
+  global route needed over 80 extra iterations against overflow on this machine without ending
+  (two scratch trials). A probe of its clock tree database (`make grt-probe`) shows the global
+  router blocking M7 over every partition, which the partitions' abstracts leave free, and
+  horizontal overflow in the spine (`runs/clean_build_c2.rst`, Top). On the earlier RTL the top's
+  detailed route and ECO route did not end with no marker (`runs/clean_build_c1.rst`).
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
   merge, so a run of views to one slice holds the in-order output (`signoff/pending`).
@@ -77,6 +79,7 @@ KLayout's Python module, and rumur for the ordering models. The ASAP7 platform i
 | `make LEVEL=psu_cache checks` | own layout checks of a finished level |
 | `make flat-timing` | flat timing of the top with every partition, at SS and FF in both modes |
 | `make LEVEL=psu_top ir-grid` | the top's static drop, layer by layer, with the sign-off run's power |
+| `make LEVEL=psu_top grt-probe` | a global route of the clock tree database outside the flow: the router's congestion table, its overflowing edges, and the usage and capacity it gives each layer over each partition (`GRT_PROBE_CORE=1` types the partitions as plain cells for the session); it writes no database |
 | `make model` | the two Murphi models of the cache ordering rules |
 | `signoff run signoff/psu_top.toml --only lock,design,bench --out build/so-top` | sign-off checks of one level |
 
