@@ -100,6 +100,10 @@ at 0 only and did not compare the eight ``scan_out`` outputs. With the registers
 names, every register has its partner, where the C1 netlist left about 2,500 on each side without
 one.
 
+Both partitions' release runs followed, side by side (``signoff run ... --release -j 4``, the cache
+39 minutes and the slice 42): SIGNOFF PASS with 29 checks each, the figures of each equal to its ``--record`` run's
+(``psu_cache_release_c2.txt``, ``psu_slice_release_c2.txt``).
+
 Top
 ---
 
@@ -154,4 +158,4 @@ Not run yet
 -----------
 
 The top from its global route stage on, its sign-off run, flat timing and the top's own checks,
-and the release runs of the top.
+and its release run.

@@ -81,6 +81,8 @@ top detailed route, C1         psu_top   route      -0.159   -3.543   -0.033   0
 slice, clean build C2          psu_slice signoff    +0.0284  0.000    +0.0043  0          0      7,411      8cfeb51
 cache ECO, clean build C2      psu_cache eco        n/a      n/a      n/a      n/a        87     n/a        8cfeb51
 cache, clean build C2          psu_cache signoff    +0.0406  0.000    +0.0044  0          0      6,047      782c2c7
+slice release run, C2          psu_slice signoff    +0.0284  0.000    +0.0043  0          0      7,411      8cfeb51
+cache release run, C2          psu_cache signoff    +0.0406  0.000    +0.0044  0          0      6,047      782c2c7
 ============================== ========= ========== ======== ======== ======== ========== ====== ========== ==================
 
 Run 7 placed the slice SRAMs on the M4 track grid and routed without DRT-0255, but stopped near 5,000

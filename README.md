@@ -19,7 +19,7 @@ The design is **not signed off**, and release 1.0 has not been made. The beat li
 and the top now has six credits (8cfeb51), so that orders naming one slice for several views in a row
 keep the output rate (`runs/beat_link_rate.rst`). That change reaches the RTL of the slice and the top.
 Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Both its partitions pass
-sign-off, and its top has been placed and given its clock tree but not routed. Figures marked C1 are
+sign-off with the release bars, and its top has been placed and given its clock tree but not routed. Figures marked C1 are
 of clean build C1 (`runs/clean_build_c1.rst`), made from the RTL before that change, whose partitions
 passed sign-off with the release bars and whose top has no final layout.
 The top's last full sign-off run is run 16 (e5c67a8), which was open on the static drop alone.
@@ -38,7 +38,7 @@ The top's last full sign-off run is run 16 (e5c67a8), which was open on the stat
 | Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to 31,503 and has 42,973 after its clock tree | C2 slice, C2 cache, top run 16, C2 top clock tree |
 | Static drop | 1% a partition, 2% the top | 0.577% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C2 slice, C2 cache, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
 | Spine routing | no global route overflow | 0 overflow | C1 top global route (78c3103) |
-| Sign-off | SIGNOFF PASS at every level | slice PASS (C2); cache PASS (C2); top OPEN on the drop (run 16) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | slice and cache PASS with the release bars (C2); top OPEN on the drop (run 16) | `signoff run` |
 
 What is still open:
 
