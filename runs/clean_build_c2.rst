@@ -144,8 +144,23 @@ CORE instead of BLOCK for the probe's session (``GRT_PROBE_CORE=1``), M7 over th
 9 tracks in use and over the cache 6 of 9, M7's resources rise from 1,167,559 to 3,207,465, and the
 overflow falls to 5,800 (M7 2,806, M6 2,761, M2 154, M4 79, none on M3 and M5). So the global router
 blocks the layer above a hardened block's top obstruction; its code for this was not read. The
-overflow that is left lies on M6 and M7. Neither finding has been turned into a flow change, and
-the probe was not taken through the detailed route.
+756 overflowing edges that are left are all horizontal but one, and lie between x 200 and 240 um
+from y 40 to 200 um, where the west slices' east edges (x 208.2 um) meet the west merge and the
+cache partition's west edge (x 219.9 um). Neither finding has been turned into a flow change, and
+the probe was not taken through the detailed route. A third probe with the partitions typed CORE and
+50 congestion iterations (``GRT_PROBE_ITERATIONS=50``, from 05:51 UTC) had run 27 extra iterations by
+06:32 UTC and was still running at the end of the session, so freeing M7 alone does not make the
+first route short. The scratch route with ``GRT_SETUP_MARGIN`` = 0 had then run 126 extra iterations
+in 3 hours 38 minutes.
+
+The first ``make grt-probe`` was started with ``THREADS=2`` on make's command line in the top's own
+build folder. Since every stage stamp carries the thread count, make started the top's placement
+again at 2 threads, twice over, and both were stopped within seven minutes, before either wrote a
+placed database. The placement and clock tree stages were then run again at the level's 12 threads
+(05:47 to 06:31 UTC). The new placed database holds the same instances, masters, places and
+connections as the first (compared by a script outside the flow), though its bytes differ, and the
+new clock tree database gives the same stage summary as the first (above). Later probes ran on a
+copy of the database with make's ``-o`` option.
 
 Stage times
 -----------

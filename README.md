@@ -44,8 +44,8 @@ What is still open:
 
 - The top of build C2 from its global route stage on, the top's sign-off run, flat timing, scan
   shift, four-state and latency checks and hand-off views, and the top's release run. Its first
-  global route needed over 80 extra iterations against overflow on this machine without ending
-  (two scratch trials). A probe of its clock tree database (`make grt-probe`) shows the global
+  global route ran 126 extra iterations against overflow in 3 h 38 min on this machine without
+  ending (a scratch trial). A probe of its clock tree database (`make grt-probe`) shows the global
   router blocking M7 over every partition, which the partitions' abstracts leave free, and
   horizontal overflow in the spine (`runs/clean_build_c2.rst`, Top). On the earlier RTL the top's
   detailed route and ECO route did not end with no marker (`runs/clean_build_c1.rst`).
