@@ -167,7 +167,9 @@ Stage times
 
 The detailed routes took 122.7 minutes in the slice and 144.4 in the cache, against 49.2 and 57.5 on
 build C1, with the two levels routing side by side as on C1. This machine's cores ran each route
-iteration about 2.5 times slower.
+iteration about 2.5 times slower. The cache's second ECO stage took 1 hour 41 minutes (01:41 to
+03:22 UTC, from its stamp to its summary) and its corner stage 42 minutes. The top's first
+placement took 10 minutes and its clock tree stage 30, at 12 threads.
 
 Not run yet
 -----------
