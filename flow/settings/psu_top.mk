@@ -87,7 +87,22 @@ PLACE_GLOBAL_PAD = 0
 # the placed top (make grt-probe GRT_PROBE_STAGE=3_place, 2 threads) needs 12
 # extra iterations and 2 min 42 s against 21 and 7 min 44 s without the fence
 # (runs/psu_top_fence_probe_c2.txt).
-PLACE_FENCES = u_west_merge.u_buffer1 209.5 66 265 116
+# At a density of 0.50 the top's detailed route (a926492) ended its eighth
+# iteration with 2,448 markers, all at x 206-232 um and y 100-150 um, where
+# u_slice2's north-east corner (208.2, 114.5 um) meets the spine: the 448
+# beat nets leave u_slice2's north edge (x 160-208 um) and turn south round
+# that corner into the fence, which began 0.2 um east of the slice's
+# obstruction, while 764 cells (150 um2) of the west merge's slice 0 beat
+# buffer, buffer trees and clock cells stood in the corner's boxes below
+# after the clock tree (runs/psu_top_route_c2_d50.txt). The fence now starts
+# 4.7 um east of the obstruction and ends 2.5 um below the slice's top edge,
+# and the keep-outs (hard placement blockages of the second global
+# placement, flow/scripts/global_place_fenced.tcl) keep the corner's column
+# and the spine's south edge above it free for the turning wires: a scratch
+# placement so (3 threads) held 40 cells there after placement and 51 after
+# its clock tree.
+PLACE_FENCES = u_west_merge.u_buffer1 214 62 269.5 112
+PLACE_KEEPOUTS = 190 115.56 224 124 209.3 100 214 115.56 214 112 224 115.56
 # Scan chains in runs of one clock net (flow/py/scan.py): on run 11's tree,
 # 6,516 of the 10,761 endpoints that missed hold at FF before repair were
 # scan inputs, mostly between merge entries behind different clock gates.
@@ -220,8 +235,12 @@ GRT_SPLIT_INCREMENTAL = 1
 # after the design repair was at -136.1 ps (the enable of the clock gate of
 # u_east_merge.u_buffer0's entry 2), and the first setup move stopped the
 # stage with GRT-0229 again (gcell 35, 271, in the west region), so the
-# margin is -150 ps.
-GRT_SETUP_MARGIN = -150
+# margin was -150 ps. With the fence and keep-outs at u_slice2's corner
+# (above), a scratch copy's worst endpoint after the design repair was at
+# -168.6 ps (the enable of the clock gate of u_east_merge.u_buffer0's entry
+# 3), and its first setup move stopped the stage with GRT-0229 once more, so
+# the margin is -200 ps.
+GRT_SETUP_MARGIN = -200
 # Run 12's detailed route stood at 38 markers after its 20th iteration, 8
 # after its 31st and 4 from its 39th, and its 43rd iteration had taken 7
 # minutes to 90% when it was stopped for want of time (2 h 50 min in). The
