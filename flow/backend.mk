@@ -84,6 +84,14 @@ ECO_CORNER_KEEPOUT_ROUND ?= 0
 # ECO_CORNER_REGUIDE_MARGIN gcells, in place of all their guides; 0: none
 ECO_CORNER_REGUIDE_ROUND ?= 0
 ECO_CORNER_REGUIDE_MARGIN ?= 2
+# 1: the corner stage ends by swapping clock gates whose enable has less setup
+# slack than ECO_GATE_MARGIN_PS at SS to their LVT flavour
+# (flow/scripts/gate_threshold.tcl); a level that leaves it unset keeps its
+# stamps
+ECO_GATE_THRESHOLD ?= 0
+ECO_GATE_MARGIN_PS ?= 10
+GATE_VARS := $(if $(filter 1,$(ECO_GATE_THRESHOLD)),ECO_GATE_THRESHOLD ECO_GATE_MARGIN_PS)
+GATE_FILES := $(if $(filter 1,$(ECO_GATE_THRESHOLD)),flow/scripts/gate_threshold.tcl flow/scripts/port_skew.tcl flow/scripts/sdc_check.tcl $(SDC))
 
 # finishing
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -153,11 +161,16 @@ eco: $(BUILD)/5_3_eco.odb
 
 # route repair at the ECO's markers with widened guides
 $(BUILD)/corners.sha: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $@ --prev $(BUILD)/eco.sha --files flow/py/corners.py --values "$(call values,$(CORNER_VARS))"
+	@$(STAMP) $@ --prev $(BUILD)/eco.sha --files flow/py/corners.py $(GATE_FILES) --values "$(call values,$(CORNER_VARS) $(GATE_VARS))"
 
 $(BUILD)/5_4_corners.odb: $(BUILD)/corners.sha
 	CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) $(OPENROAD) -python -exit flow/py/corners.py > $(BUILD)/logs/5_4_corners.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_corners.log; exit 1)
 	grep -E "^(corners|route|antenna):" $(BUILD)/logs/5_4_corners.log
+ifeq ($(ECO_GATE_THRESHOLD),1)
+	GATE_DB=$@ $(OPENROAD) -no_init -exit flow/scripts/gate_threshold.tcl > $(BUILD)/logs/5_4_gates.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/5_4_gates.log; rm -f $@; exit 1)
+	grep "^gates:" $(BUILD)/logs/5_4_gates.log
+endif
 
 corners: $(BUILD)/5_4_corners.odb
 

@@ -204,6 +204,17 @@ ECO_CORNER_ROUNDS = 3
 ECO_CORNER_KEEPOUT_ROUND = 3
 ECO_CORNER_REGUIDE_ROUND = 3
 ECO_CORNER_REGUIDE_MARGIN = 2
+# The clock gates take their clock ahead of the trees below them, about 240
+# ps before the top's balanced registers, and their enables carry the top's
+# reset across the die: on the detailed route at 0.50 (a926492) eleven gates'
+# enables missed setup at SS before the ECO (-43.7 ps at worst, the final
+# merge's west entries), and the ECO's repair, which does not touch the gate
+# at a path's end, left u_final_merge.u_out's at -12.6 ps. The corner stage
+# swaps gates within 10 ps of setup to LVT (flow/scripts/gate_threshold.tcl):
+# on that route's database the swap moved the eleven by 19.6 to 30.7 ps and
+# the port registers' clock arrivals by under 3 ps.
+ECO_GATE_THRESHOLD = 1
+ECO_GATE_MARGIN_PS = 10
 # The clock tree's cells stay in place while the global route stage
 # legalises its repairs (see flow/scripts/route.tcl, run 9).
 GRT_LOCK_CLOCK_CELLS = 1
