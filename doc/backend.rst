@@ -445,6 +445,24 @@ report; that stage has not been run in one session. The final stage reads setup 
 and hold +0.004 ns at FF, as run 15, with the same 29,872 cells. The sign-off run of run 16 passes
 routing and the LVS trace, and is open only on the drop ``tool:`` rows.
 
+Clock gate thresholds
+~~~~~~~~~~~~~~~~~~~~~
+
+Where ``ECO_GATE_THRESHOLD`` is 1 (the top), the corner stage ends with
+``flow/scripts/gate_threshold.tcl``: on its own extraction of the corner database, each RVT clock
+gate whose enable has less than ``ECO_GATE_MARGIN_PS`` (10 ps) of setup at SS takes the kit's LVT
+flavour of the same cell, whose pins and footprint are the same, so no wire moves. A clock gate takes
+its clock ahead of its tree, about 0.24 ns before the top's balanced registers, and its enable
+carries the top's reset from one register across the die; the ECO's setup repair changes a path's
+drivers but not the gate at its end. The LVT gate's setup time at ENA is about 15 ps shorter at SS,
+and it passes the clock about 11 ps sooner into its tree. The step prints setup, hold at both
+corners and the port registers' offsets from the mean clock arrival before and after the swaps, and
+stops the stage where the swaps leave hold below zero or a port register beyond 5% of the period
+and worse than before. On a copy of the top's route at 0.50 (before its ECO) it swapped eleven
+gates, which gained 19.6 to 30.7 ps each, and moved the port registers' offsets by under 3 ps
+(``runs/psu_top_gate_threshold_d50.txt``); on the same copy with the ``out_valid`` register padded
+113 ps late it stopped the stage. A level that leaves the setting unset keeps its corner stamp.
+
 Partition clock branches at the top
 -----------------------------------
 

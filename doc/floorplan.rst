@@ -120,13 +120,23 @@ width and the M5 pitch, and of the row height and the M4 pitch, so that the pins
 stay on the top's tracks.
 
 The west merge's beat buffer of ``u_slice2`` is held in the south centre during global placement, in a
-fence from x 209.5 to 265 um and y 66 to 116 um beside ``u_slice2``'s output pins (``PLACE_FENCES``,
+fence from x 214 to 269.5 um and y 62 to 112 um beside ``u_slice2``'s output pins (``PLACE_FENCES``,
 ``flow/scripts/global_place_fenced.tcl``). With six entries each, the west merge's two beat buffers
 crowded the spine where it meets the west slices and the cache. The global placer's own regions
 diverge on a level with hardened blocks, so the buffer's cells are placed as usual first, moved into
 the fence in the same order, and held there while the rest of the top is placed again. They are
 released before legalisation. The placer then puts ``u_slice0``'s buffer beside them, across the
 spine's south half.
+
+``u_slice2``'s 448 beat pins lie on its north edge from x 160 to 208 um, so every beat net leaves the
+slice northward and turns south round its north-east corner (208.2, 114.5 um) into the fence. Three
+keep-outs, hard placement blockages during the second global placement (``PLACE_KEEPOUTS``), keep
+cells out of the corner's column (x 209.3 to 214 um, y 100 to 115.56 um), of the spine's south edge
+above it (x 190 to 224 um, y 115.56 to 124 um) and of the gap between them and the fence (x 214 to
+224 um, y 112 to 115.56 um), so that the turning wires have the corner's tracks and vias. They are
+removed after that placement, since the tap and end cells that stand in them would fail the
+legality check later. The fence begins 4.7 um east of the slice's obstruction, where it began 0.2 um
+east of it before (clean build C2, ``runs/clean_build_c2.rst``).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

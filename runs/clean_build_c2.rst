@@ -219,6 +219,53 @@ iterations in its first route, setup -0.125 ns at SS (TNS -6.494 ns), hold -0.02
 0.112 ns at SS, 45,526 cells. Its detailed route was not started, since it could not end within the
 session.
 
+**Partitions signed off again.** The sign-off runs of both rebuilt partitions (``--record``, ``-j 3``,
+one after the other, 2026-12-29) ended SIGNOFF PASS with 28 checks each and the figures of their C2
+runs: the slice setup +0.0284 ns and hold +0.0043 ns, the cache +0.0406 ns and +0.0044 ns
+(``psu_slice_signoff_c2_rebuilt.txt``, ``psu_cache_signoff_c2_rebuilt.txt``). ``runs/signoff.csv`` did
+not change.
+
+**Detailed route at 0.50 (79f9b6e, run unchanged from 07f0c45).** The real top's detailed route ran
+from 02:23 to 05:03 UTC (2 h 37 min, 12 threads, peak 22.2 GB): 44,796 markers after its first
+iteration, then 15,632, 14,685, 5,355, 3,612, 2,905, 2,715, 2,589 and 2,448 after its ninth
+(``psu_top_route_c2_d50.txt``). 2,431 of them lie at x 196 to 246 um and y 96 to 160 um, most within
+10 um of the north-east corner of ``u_slice2`` (208.2, 114.5 um): 1,032 end-of-line keep-outs, 690
+shorts and 259 spacing markers, on M2 to M4 mostly; 17 lie in one bin at x 520 to 540 um. ``u_slice2``'s 448 beat pins lie on its north
+edge from x 160 to 208 um, and the fence of the west merge's slice 2 beat buffer began 0.2 um east of
+the slice's obstruction, so every beat net left the slice northward and turned south round that
+corner, while the slice 0 beat buffer, buffer trees and clock cells stood in it: 764 cells (150 um2)
+in the boxes of the keep-outs below after the clock tree, 829 after the route.
+
+The ECO stage then started from that route (``psu_top_eco_c2_d50_stopped.txt``): setup -0.131 ns at
+SS before its repairs and -12.6 ps after them, at the enable of the final merge's output clock gate
+(12 endpoints left), hold +5.0 ps after 426 hold buffers, and its route 20,497 and 12,350 markers
+after two iterations. It was stopped at 05:54 UTC, and wrote no database.
+
+**Corner and clock gates (74a5e38, 97b2077).** A scratch placement (3 threads) with the fence moved
+to x 214 to 269.5 um and y 62 to 112 um, and keep-outs over the corner's column and the spine's south
+edge above it during the second global placement (``PLACE_KEEPOUTS``), held 40 cells in those boxes
+after placement and 51 after its clock tree, against the 764 above. Its global route stage stopped
+at its first setup move with GRT-0229 (worst endpoint -168.6 ps, the enable of the clock gate of
+``u_east_merge.u_buffer0``'s entry 3), so setup moves there now start below -200 ps; the scratch copy
+was not routed in detail. Both settings are now the top's (74a5e38).
+
+The stopped ECO's worst path ran from the top's reset register, whose clock comes after the balance
+pads at 0.631 ns, across the die (0.76 ns of buffered wire) into a NAND and the enable of
+``u_final_merge.u_out``'s clock gate, clocked at 0.389 ns. Each clock gate takes its clock ahead of
+its tree, so its enable has about 0.24 ns less of the period than a register's input, and the ECO's
+setup repair changes the path's drivers but not the gate at its end. Eleven gates' enables missed
+setup at SS on the route's extraction before the ECO. Swapping those gates to the kit's LVT
+flavour (same footprint and pins) moved them by 19.6 to 30.7 ps and the port registers' clock
+arrivals by under 3 ps (``psu_top_gate_threshold_d50.txt``, on a copy outside the flow). The corner
+stage of the top now ends with that step for gates within 10 ps (97b2077, ``ECO_GATE_THRESHOLD``),
+which fails where the swaps leave hold below zero or a port register beyond 5% of the period and
+worse than before; it failed so on a copy whose ``out_valid`` register was padded 113 ps late.
+
+**Top run of 74a5e38.** The real top was started again from its placement at 14:37 UTC on
+2026-12-29 (12 threads). The placed top has 38,045 cells and -0.001 ns of setup at SS. Its clock
+tree stage ended with 43,035 cells, 2,838 hold buffers, setup -0.066 ns at SS, hold +0.004 ns at FF
+and 0.077 ns of skew at SS.
+
 Stage times
 -----------
 

@@ -43,13 +43,14 @@ The top's last full sign-off run is run 16 (e5c67a8), which was open on the stat
 What is still open:
 
 - The top of build C2 from its detailed route on, the top's sign-off run, flat timing, scan shift,
-  four-state and latency checks and hand-off views, and the top's release run. The top now places at
-  a density of 0.50 (ac1e0db), with the west merge's slice 2 beat buffer fenced into the south centre
-  and the global routes' clock nets on M4 to M7; its global route stage ends with no overflow at
-  -0.125 ns of setup (SS) and -0.028 ns of hold (FF). A scratch copy at 0.50 routed in detail to
-  1,386 markers in 8 iterations, all where the north-east corner of `u_slice2` meets that fence
-  (x 200 to 240 um, y 100 to 140 um), against C2's 5,125 at 0.60 (`runs/clean_build_c2.rst`). On the
-  earlier RTL the top's detailed route and ECO route did not end with no marker
+  four-state and latency checks and hand-off views, and the top's release run. The top places at a
+  density of 0.50, with the west merge's slice 2 beat buffer fenced into the south centre, 4.7 um
+  east of `u_slice2`'s north-east corner, and that corner kept free of cells in global placement
+  (74a5e38); the global routes take clock nets on M4 to M7. The detailed route before that change
+  ended with 2,448 markers, 2,431 of them at that corner, and its ECO left the enable of the final
+  merge's output clock gate at -12.6 ps of setup; the corner stage now swaps clock gates within 10
+  ps of enable setup to LVT (97b2077). The state of the run of 74a5e38 is in `runs/clean_build_c2.rst`.
+  On the earlier RTL the top's detailed route and ECO route did not end with no marker
   (`runs/clean_build_c1.rst`).
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
