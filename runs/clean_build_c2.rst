@@ -264,7 +264,25 @@ worse than before; it failed so on a copy whose ``out_valid`` register was padde
 **Top run of 74a5e38.** The real top was started again from its placement at 14:37 UTC on
 2026-12-29 (12 threads). The placed top has 38,045 cells and -0.001 ns of setup at SS. Its clock
 tree stage ended with 43,035 cells, 2,838 hold buffers, setup -0.066 ns at SS, hold +0.004 ns at FF
-and 0.077 ns of skew at SS.
+and 0.077 ns of skew at SS. Its global route stage (16:26 UTC) took 15 extra iterations in its first
+route, made no setup move, and ended at -0.169 ns of setup at SS and -0.008 ns of hold at FF, with
+45,696 cells and 5,319 hold buffers.
+
+Its detailed route (16:26 to 18:20 UTC) went from 34,751 markers after its first iteration to 8,659,
+7,627, 893, 433, 316, 237, 228 and 202 after its ninth, against 44,796 and 2,448 before the keep-outs
+(``psu_top_route_c2_corner.txt``). 13 markers are left at ``u_slice2``'s corner and 188 of the 202 lie
+at x 228 to 234 um and y 146 to 152 um, where the top's cache fill register ``u_fill`` stands with its
+gated clock's leaf buffers, hold buffers and wire buffers: 471 cells reach into the 10 x 10 um box
+round it (x 226 to 236 um, y 144 to 154 um).
+
+The ECO stage (18:20 to 19:33 UTC, ``psu_top_eco_c2_corner.txt``) repaired from -0.105 ns of setup at
+SS and -0.033 ns of hold to +0.006 ns and +0.003 ns at FF on its own extraction, with 212 resized
+and 8 cloned cells, 239 hold buffers and 136 threshold swaps, 45,993 cells. Its route went from 5,090
+markers to 123 in six iterations and then stopped at a pin with no access point (DRT-1231,
+``fill_data[36]``'s scan input). The stage's retry path removed that net's wire and routed again:
+5,107 markers after the first iteration and 123 from the 22nd to the 41st. 107 of the 123 lie at the
+fill register and 15 at ``u_slice2``'s corner. The corner stage, with the clock gate step now at its
+end, was started on that database at 19:33 UTC.
 
 Stage times
 -----------
@@ -278,5 +296,5 @@ placement took 10 minutes and its clock tree stage 30, at 12 threads.
 Not run yet
 -----------
 
-The top from its detailed route on, its sign-off run, flat timing and the top's own checks,
+The top from its corner stage on, its sign-off run, flat timing and the top's own checks,
 and its release run.

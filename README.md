@@ -19,7 +19,7 @@ The design is **not signed off**, and release 1.0 has not been made. The beat li
 and the top now has six credits (8cfeb51), so that orders naming one slice for several views in a row
 keep the output rate (`runs/beat_link_rate.rst`). That change reaches the RTL of the slice and the top.
 Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Both its partitions pass
-sign-off with the release bars, and its top has been taken through its global route stage but not routed in detail. Figures marked C1 are
+sign-off with the release bars, and its top has been routed and repaired (ECO) but not finished or signed off. Figures marked C1 are
 of clean build C1 (`runs/clean_build_c1.rst`), made from the RTL before that change, whose partitions
 passed sign-off with the release bars and whose top has no final layout.
 The top's last full sign-off run is run 16 (e5c67a8), which was open on the static drop alone.
@@ -42,16 +42,17 @@ The top's last full sign-off run is run 16 (e5c67a8), which was open on the stat
 
 What is still open:
 
-- The top of build C2 from its detailed route on, the top's sign-off run, flat timing, scan shift,
+- The top of build C2 from its corner stage on, the top's sign-off run, flat timing, scan shift,
   four-state and latency checks and hand-off views, and the top's release run. The top places at a
   density of 0.50, with the west merge's slice 2 beat buffer fenced into the south centre, 4.7 um
   east of `u_slice2`'s north-east corner, and that corner kept free of cells in global placement
-  (74a5e38); the global routes take clock nets on M4 to M7. The detailed route before that change
-  ended with 2,448 markers, 2,431 of them at that corner, and its ECO left the enable of the final
-  merge's output clock gate at -12.6 ps of setup; the corner stage now swaps clock gates within 10
-  ps of enable setup to LVT (97b2077). The state of the run of 74a5e38 is in `runs/clean_build_c2.rst`.
-  On the earlier RTL the top's detailed route and ECO route did not end with no marker
-  (`runs/clean_build_c1.rst`).
+  (74a5e38). Its detailed route then ended with 202 markers after nine iterations, against 2,448
+  before, and its ECO stage at +0.006 ns of setup (SS), +0.003 ns of hold (FF) and 123 markers, 107
+  of them at the cache fill register `u_fill` (x 228 to 234 um, y 146 to 152 um), where the route
+  stood from its 22nd to its 41st iteration. The corner stage, which now ends by swapping clock
+  gates within 10 ps of enable setup to LVT (97b2077), had not ended when this was written
+  (`runs/clean_build_c2.rst`). On the earlier RTL the top's detailed route and ECO route did not
+  end with no marker (`runs/clean_build_c1.rst`).
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
   merge, so a run of views to one slice holds the in-order output (`signoff/pending`).
