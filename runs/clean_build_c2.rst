@@ -282,7 +282,10 @@ markers to 123 in six iterations and then stopped at a pin with no access point 
 ``fill_data[36]``'s scan input). The stage's retry path removed that net's wire and routed again:
 5,107 markers after the first iteration and 123 from the 22nd to the 41st. 107 of the 123 lie at the
 fill register and 15 at ``u_slice2``'s corner. The corner stage, with the clock gate step now at its
-end, was started on that database at 19:33 UTC.
+end, was started on that database at 19:33 UTC. ``psu_top_c2_eco.png`` is that ECO database, drawn
+by ``flow/py/picture_dump.py`` and ``flow/py/picture_render.py`` (the cells in green): the fenced
+beat buffer south of the spine's middle, the corner of ``u_slice2`` free, and the fill register's
+cluster at the cache's south-west corner.
 
 Stage times
 -----------
