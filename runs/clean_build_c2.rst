@@ -287,6 +287,12 @@ by ``flow/py/picture_dump.py`` and ``flow/py/picture_render.py`` (the cells in g
 beat buffer south of the spine's middle, the corner of ``u_slice2`` free, and the fill register's
 cluster at the cache's south-west corner.
 
+The corner stage's first round gave the 69 nets at the 123 markers new guides and routed them
+again: 1,106 markers after its first iteration, then 337, 238, 175, 115, 71, 20, 19, 19, 7, 7, 2 and
+2 after its thirteenth, when the session's runs were ended at 20:30 UTC (its log, read then). The
+stage wrote no database, so its second and third rounds, the clock gate step, the finish stage and
+the top's sign-off run are still to come.
+
 Stage times
 -----------
 

@@ -50,8 +50,8 @@ What is still open:
   before, and its ECO stage at +0.006 ns of setup (SS), +0.003 ns of hold (FF) and 123 markers, 107
   of them at the cache fill register `u_fill` (x 228 to 234 um, y 146 to 152 um), where the route
   stood from its 22nd to its 41st iteration. The corner stage, which now ends by swapping clock
-  gates within 10 ps of enable setup to LVT (97b2077), had not ended when this was written
-  (`runs/clean_build_c2.rst`). On the earlier RTL the top's detailed route and ECO route did not
+  gates within 10 ps of enable setup to LVT (97b2077), stood at 2 markers in its first round's
+  route when the session's runs ended, and wrote no database (`runs/clean_build_c2.rst`). On the earlier RTL the top's detailed route and ECO route did not
   end with no marker (`runs/clean_build_c1.rst`).
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
