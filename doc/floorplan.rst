@@ -138,6 +138,14 @@ removed after that placement, since the tap and end cells that stand in them wou
 legality check later. The fence begins 4.7 um east of the slice's obstruction, where it began 0.2 um
 east of it before (clean build C2, ``runs/clean_build_c2.rst``).
 
+The cache's 267 fill pins lie on its south edge from x 225 to 251 um. Placed freely, the 268 fill
+registers (the cache fill register ``u_fill`` and the slices' fill valid bits, all named ``fill_``)
+packed into a band below them, x 224 to 252 um and y 147.5 to 154.4 um, which then held their clock leaf
+buffers, hold buffers and wire buffers as well, and most of the top's detailed route markers. A second
+fence (``fill_ 224 126 276 154`` in ``PLACE_FENCES``) spreads them over x 224 to 276 um and y 126 to
+154 um, under the cache's south edge and into the spine east of it, where the spine is mostly empty
+(``runs/psu_top_fill_fence_c2.txt``).
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

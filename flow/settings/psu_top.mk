@@ -101,7 +101,18 @@ PLACE_GLOBAL_PAD = 0
 # and the spine's south edge above it free for the turning wires: a scratch
 # placement so (3 threads) held 40 cells there after placement and 51 after
 # its clock tree.
-PLACE_FENCES = u_west_merge.u_buffer1 214 62 269.5 112
+# The cache's 267 fill pins lie on its south edge from x 225 to 251 um,
+# and the first global placement packs the 268 fill registers (fill_*, the
+# cache fill register u_fill and the slices' fill valid bits) into a band
+# below them, x 224-252 um and y 147.5-154.4 um, about half its area, so the
+# 10 um bins there were 0.74 to 0.76 full after the placement repairs. On
+# 74a5e38 the top's detailed route left 188 of its 202 markers and the ECO
+# route 107 of its 123 there, where 471 cells stood in 10 x 10 um with the
+# registers' clock leaf buffers, hold buffers and wire buffers. A second
+# fence spreads them over x 224-276 um, y 126-154 um (6.7% of its area), under
+# the cache's south edge and into the empty spine east of it; a scratch
+# placement so held those bins at 0.3 to 0.5 (runs/psu_top_fill_fence_c2.txt).
+PLACE_FENCES = u_west_merge.u_buffer1 214 62 269.5 112 fill_ 224 126 276 154
 PLACE_KEEPOUTS = 190 115.56 224 124 209.3 100 214 115.56 214 112 224 115.56
 # Scan chains in runs of one clock net (flow/py/scan.py): on run 11's tree,
 # 6,516 of the 10,761 endpoints that missed hold at FF before repair were
