@@ -293,6 +293,25 @@ again: 1,106 markers after its first iteration, then 337, 238, 175, 115, 71, 20,
 stage wrote no database, so its second and third rounds, the clock gate step, the finish stage and
 the top's sign-off run are still to come.
 
+Second rebuild on a new machine (146f6e8)
+-----------------------------------------
+
+The build folder was lost with the machine again, so both partitions were built a third time from
+146f6e8 (01:04 to 05:45 UTC on 2026-12-30, slice 8 threads and cache 4, side by side). Each came out
+with the figures of its C2 run: the slice 50,667 cells, 7,411.5 um2, setup +0.028 ns and hold +0.004
+ns in the flow's final report, with 0 route markers; the cache 42,582 cells, setup +0.041 ns and hold
++0.004 ns, its ECO with 507 swaps, 25 cells and 41 nets, DRT-1231 on the same pin, 87 markers, and the
+corner stage's first round to none. The slice's sign-off run (``--record``, ``-j 3``, 03:56 to 04:43
+UTC) ended SIGNOFF PASS with 28 checks and the figures of ``runs/signoff.csv``. The cache's sign-off run
+(``--record``, ``-j 3``) was started at 05:45 UTC and its verdict was not read before that machine's
+runs ended.
+
+The real top was started at 05:45 UTC from both partitions' final views, with the settings of
+146f6e8 (both placement fences): 31,503 cells at synthesis; the first global placement put the 268
+fill registers at x 224.5 to 252.6 um and y 147.5 to 154.3 um, and the fence moved them into its box;
+37,950 cells after placement, at +0.002 ns of setup at SS with ideal clocks. Its clock tree stage was
+running when the session's runs ended, and wrote no database that survived.
+
 Stage times
 -----------
 
@@ -305,5 +324,8 @@ placement took 10 minutes and its clock tree stage 30, at 12 threads.
 Not run yet
 -----------
 
-The top from its corner stage on, its sign-off run, flat timing and the top's own checks,
-and its release run.
+With the settings now in the tree (both placement fences, 146f6e8): the top from its clock tree
+stage on (global route, detailed route, ECO, corner and finish stages), its sign-off run, flat
+timing, the top's own checks on its final netlists, the hand-off views and its release run. The last
+top that was laid out to GDS and signed off in full is run 16 (e5c67a8), on the RTL before the
+six-credit beat link.

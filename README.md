@@ -19,10 +19,11 @@ The design is **not signed off**, and release 1.0 has not been made. The beat li
 and the top now has six credits (8cfeb51), so that orders naming one slice for several views in a row
 keep the output rate (`runs/beat_link_rate.rst`). That change reaches the RTL of the slice and the top.
 Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Both its partitions pass
-sign-off with the release bars, and its top has been routed and repaired (ECO) but not finished or signed off. Figures marked C1 are
-of clean build C1 (`runs/clean_build_c1.rst`), made from the RTL before that change, whose partitions
-passed sign-off with the release bars and whose top has no final layout.
-The top's last full sign-off run is run 16 (e5c67a8), which was open on the static drop alone.
+sign-off with the release bars. Its top has not been laid out to GDS: with the settings now in the
+tree (two placement fences, 146f6e8) it has been placed, and its clock tree stage has not yet ended
+in a build folder that survived. Figures marked C1 are of clean build C1 (`runs/clean_build_c1.rst`),
+made from the RTL before that change. The last top laid out to GDS and signed off in full is run 16
+(e5c67a8), on that earlier RTL, which was open on the static drop alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,24 +36,27 @@ The top's last full sign-off run is run 16 (e5c67a8), which was open on the stat
 | Utilization | 54% slice, 52% cache at the start | 53.9% and 52.0%, final 60.1% and 57.3% | floorplan, C2 slice and C2 cache layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | about twice as wide as tall; 20,900, 11,570 and 150,300 um2 | 552.1 x 271.4 um (2.03); 20,865, 11,548 and 149,812 um2 | sign-off goals (C2 slice, C2 cache), floorplan (top of C2) |
-| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to 31,503 and has 42,973 after its clock tree | C2 slice, C2 cache, top run 16, C2 top clock tree |
+| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to **31,503**, over its sign-off bar of 30,000 (`psu_top:size`, a listed miss), and has 37,950 after placement | C2 slice, C2 cache, top run 16, C2 top placed (146f6e8) |
 | Static drop | 1% a partition, 2% the top | 0.577% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C2 slice, C2 cache, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
 | Spine routing | no global route overflow | 0 overflow | C1 top global route (78c3103) |
 | Sign-off | SIGNOFF PASS at every level | slice and cache PASS with the release bars (C2); top OPEN on the drop (run 16) | `signoff run` |
 
 What is still open:
 
-- The top of build C2 from its corner stage on, the top's sign-off run, flat timing, scan shift,
-  four-state and latency checks and hand-off views, and the top's release run. The top places at a
-  density of 0.50, with the west merge's slice 2 beat buffer fenced into the south centre, 4.7 um
-  east of `u_slice2`'s north-east corner, and that corner kept free of cells in global placement
-  (74a5e38). Its detailed route then ended with 202 markers after nine iterations, against 2,448
-  before, and its ECO stage at +0.006 ns of setup (SS), +0.003 ns of hold (FF) and 123 markers, 107
-  of them at the cache fill register `u_fill` (x 228 to 234 um, y 146 to 152 um), where the route
-  stood from its 22nd to its 41st iteration. The corner stage, which now ends by swapping clock
-  gates within 10 ps of enable setup to LVT (97b2077), stood at 2 markers in its first round's
-  route when the session's runs ended, and wrote no database (`runs/clean_build_c2.rst`). On the earlier RTL the top's detailed route and ECO route did not
-  end with no marker (`runs/clean_build_c1.rst`).
+- The top of build C2 with the settings of 146f6e8, from its clock tree stage on: global and
+  detailed route, ECO, corner and finish stages, the top's sign-off run, flat timing, the scan
+  shift, four-state and latency checks on its final netlists, the hand-off views and its release
+  run. The top places at a density of 0.50 with two fences: the west merge's slice 2 beat buffer in
+  the south centre, 4.7 um east of `u_slice2`'s north-east corner, which is kept free of cells in
+  global placement (74a5e38), and the 268 fill registers (`u_fill` and the slices' fill valid bits)
+  spread over x 224 to 276 um and y 126 to 154 um below the cache's fill pins (146f6e8). Before the
+  second fence, the detailed route ended with 202 markers after nine iterations, 188 of them round
+  `u_fill`, and the ECO stage at 123 markers, 107 there (`runs/clean_build_c2.rst`). The second fence
+  has been taken through its global route only on a scratch copy, with no overflow
+  (`runs/psu_top_fill_fence_c2.txt`); no detailed route has been run with it.
+- The top's cell count at synthesis, 31,503 against the sign-off bar of 30,000 (`signoff/pending`,
+  `psu_top:size`): the merges' four six-entry beat buffers are 25,224 of the cells and 10,836 of the
+  15,493 registers. With three credits a slice the top had 29,872 cells after routing (run 16).
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
   merge, so a run of views to one slice holds the in-order output (`signoff/pending`).
