@@ -312,6 +312,40 @@ fill registers at x 224.5 to 252.6 um and y 147.5 to 154.3 um, and the fence mov
 37,950 cells after placement, at +0.002 ns of setup at SS with ideal clocks. Its clock tree stage was
 running when the session's runs ended, and wrote no database that survived.
 
+Third rebuild on a new machine (0abeecf)
+----------------------------------------
+
+The build folder was lost with the machine once more, so both partitions were built a fourth time,
+from d128a5e (06:29 to 11:27 UTC on 2027-01-01, slice 8 threads and cache 4, side by side; the
+commits since 146f6e8 change documents and comments only). The slice was complete at 09:35 and the
+cache at 11:27. Each came out with the figures of its C2 run: the slice 50,667 cells, 7,411.5 um2,
+setup +0.028 ns at SS and hold +0.004 ns at FF in the flow's final report, its routes with no marker;
+the cache 42,582 cells, 6,047.5 um2, setup +0.041 ns and hold +0.004 ns, its ECO with 507 threshold
+swaps, 25 cells added and 41 nets, DRT-1231 on ``u_lines.count[61][1]``'s D pin, 87 markers, and the
+corner stage's first round to none (``route: 0 violations after corner round 1``). The own checks
+(``make checks scan-sim xcheck-netlist``) passed at both levels: SLVT 0.31% and 1.00%, utilization
+60.1% and 57.3%, every chain shifted (8 of 8 at each level), and the four-state check. The slice's
+sign-off run (``--record``, ``-j 3``, 09:35 to 10:26 UTC) ended SIGNOFF PASS with 28 checks and the
+figures of ``runs/signoff.csv``. The cache's sign-off run (``--record``, ``-j 3``,
+11:28 to 12:08 UTC) ended SIGNOFF PASS with 28 checks, setup +0.0406 ns and hold +0.0044 ns, and
+the figures of ``runs/signoff.csv``.
+
+While the partitions routed, a scratch copy of the top with both fences was laid out again from
+views of the partitions' clock tree databases (3 threads). Its clock tree stage (setup -0.066 ns at
+SS, hold +0.004 ns at FF, 43,628 cells, 3,431 hold buffers) and its global route stage (setup -0.190
+ns at SS, hold -0.001 ns at FF) gave the figures of the scratch run of 2026-12-30
+(``psu_top_fill_fence_c2.txt``). Its detailed route (7 threads) was stopped at 11:28 UTC, 61 minutes
+in and still in its first iteration, to free the cores for the real top, so it gives no marker
+figures.
+
+The real top was started at 11:28 UTC from both partitions' final views with the settings of
+146f6e8 (12 threads): 31,503 cells at synthesis; the first global placement put the 268 fill
+registers at x 224.5 to 252.6 um and y 147.5 to 154.3 um, and the fence moved them into its box (6.7%
+of it); 37,950 cells after placement, at +0.002 ns of setup at SS with ideal clocks, as on
+2026-12-30. Its clock tree stage ended at 12:17 UTC with 43,820 cells, 3,700 hold buffers, setup
+-0.026 ns at SS (TNS -0.520 ns), hold +0.004 ns at FF and 0.108 ns of skew at SS (0.558 to 0.666
+ns). Its global route stage was started then and was running when the session's runs ended.
+
 Stage times
 -----------
 
@@ -324,7 +358,7 @@ placement took 10 minutes and its clock tree stage 30, at 12 threads.
 Not run yet
 -----------
 
-With the settings now in the tree (both placement fences, 146f6e8): the top from its clock tree
+With the settings now in the tree (both placement fences, 146f6e8): the top from its global route
 stage on (global route, detailed route, ECO, corner and finish stages), its sign-off run, flat
 timing, the top's own checks on its final netlists, the hand-off views and its release run. The last
 top that was laid out to GDS and signed off in full is run 16 (e5c67a8), on the RTL before the

@@ -20,8 +20,8 @@ and the top now has six credits (8cfeb51), so that orders naming one slice for s
 keep the output rate (`runs/beat_link_rate.rst`). That change reaches the RTL of the slice and the top.
 Clean build C2 (`runs/clean_build_c2.rst`) lays out every level with it. Both its partitions pass
 sign-off with the release bars. Its top has not been laid out to GDS: with the settings now in the
-tree (two placement fences, 146f6e8) it has been placed, and its clock tree stage has not yet ended
-in a build folder that survived. Figures marked C1 are of clean build C1 (`runs/clean_build_c1.rst`),
+tree (two placement fences, 146f6e8) it has been placed and given its clock tree (setup -0.026 ns
+at SS, hold +0.004 ns at FF, 43,820 cells), and it has not been routed. Figures marked C1 are of clean build C1 (`runs/clean_build_c1.rst`),
 made from the RTL before that change. The last top laid out to GDS and signed off in full is run 16
 (e5c67a8), on that earlier RTL, which was open on the static drop alone.
 
@@ -36,14 +36,14 @@ made from the RTL before that change. The last top laid out to GDS and signed of
 | Utilization | 54% slice, 52% cache at the start | 53.9% and 52.0%, final 60.1% and 57.3% | floorplan, C2 slice and C2 cache layout checks |
 | Plain channels | at most 12 um | 11.93 um | layout check on the placed top |
 | Outline | about twice as wide as tall; 20,900, 11,570 and 150,300 um2 | 552.1 x 271.4 um (2.03); 20,865, 11,548 and 149,812 um2 | sign-off goals (C2 slice, C2 cache), floorplan (top of C2) |
-| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to **31,503**, over its sign-off bar of 30,000 (`psu_top:size`, a listed miss), and has 37,950 after placement | C2 slice, C2 cache, top run 16, C2 top placed (146f6e8) |
+| Cells | 25,000, 19,000 and 10,000 estimated | 50,667 slice, 42,582 cache, 29,872 top routed; the top now synthesizes to **31,503**, over its sign-off bar of 30,000 (`psu_top:size`, a listed miss), and has 43,820 after its clock tree | C2 slice, C2 cache, top run 16, C2 top clock tree (146f6e8) |
 | Static drop | 1% a partition, 2% the top | 0.577% slice, 0.448% cache; top 2.64% and 2.81% with run 16's grid, 1.47% and 1.50% with the present grid in the project's own analysis | C2 slice, C2 cache, top run 16, `make ir-grid` (`runs/psu_top_ir_grid.txt`) |
 | Spine routing | no global route overflow | 0 overflow | C1 top global route (78c3103) |
 | Sign-off | SIGNOFF PASS at every level | slice and cache PASS with the release bars (C2); top OPEN on the drop (run 16) | `signoff run` |
 
 What is still open:
 
-- The top of build C2 with the settings of 146f6e8, from its clock tree stage on: global and
+- The top of build C2 with the settings of 146f6e8, from its global route stage on: global and
   detailed route, ECO, corner and finish stages, the top's sign-off run, flat timing, the scan
   shift, four-state and latency checks on its final netlists, the hand-off views and its release
   run. The top places at a density of 0.50 with two fences: the west merge's slice 2 beat buffer in
