@@ -57,6 +57,10 @@ What is still open:
 - The top's cell count at synthesis, 31,503 against the sign-off bar of 30,000 (`signoff/pending`,
   `psu_top:size`): the merges' four six-entry beat buffers are 25,224 of the cells and 10,836 of the
   15,493 registers. With three credits a slice the top had 29,872 cells after routing (run 16).
+- `make check-layout-test` (local, not in CI) fails 2 of its 10 cases on build C2's placed databases
+  (run at 8bea40c): the spoiled channel and outline copies fail the expected check, but with other
+  figures than the cases' expected texts, which hold C1's geometry (widest channel 15.984 um against
+  "widest 16.2", width over height 1.200 against "1.199"). The cases have not been changed.
 - The output rate with random IDs (4.039 cycles a view) and with a tile's ascending IDs (3.723),
   against 3.0. A slice starts a view at most every 10 cycles and holds few views ahead of the
   merge, so a run of views to one slice holds the in-order output (`signoff/pending`).
